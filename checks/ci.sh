@@ -46,6 +46,7 @@ step model python3 -m pytest -q -p no:cacheprovider model/tests
 step cases python3 model/generate_cases.py --check
 step docs docs
 step four_state checks/four_state/run.sh --out "$out/four_state"
+step coverage checks/coverage/run.sh --out "$out/coverage"
 
 # Mutants repeat the bench many times, so this runs beside the flow.
 signoff_step signoff/hhm_top.toml --only lock,design,bench,mutants -j "$SIGNOFF_CORES" --out "$out/function-hhm_top" \
