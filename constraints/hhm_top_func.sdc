@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [delete_from_list [all_inputs] [get_ports {clk pclk}]]
 set_load 4 [all_outputs]
 
+# The partitions' timing views carry no transition limit on their pins, so the kit's 320 ps is set on every net
+# of the top, to have the long channel nets into the partitions repeated.
+set_max_transition 320 [current_design]
+
 # Timing views are written with CLOCK_PORT_DRIVER=0, because write_timing_model adds the clock driver's delay
 # to every arc of the view.
 if {![info exists ::env(CLOCK_PORT_DRIVER)] || $::env(CLOCK_PORT_DRIVER)} {

@@ -24,6 +24,10 @@ set_case_analysis 1 [get_ports {rst_n presetn}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
+# The partitions' timing views carry no transition limit on their pins, so the kit's 320 ps is set on every net
+# of the top, to have the long channel nets into the partitions repeated.
+set_max_transition 320 [current_design]
+
 # DERATES
 
 set_timing_derate -early 0.95 -cell_delay

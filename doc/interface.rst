@@ -506,7 +506,7 @@ Register timing
 
 The core takes a request in the cycle after its synchroniser shows it and decodes it in the next cycle, W. A write
 is performed in W, and the register holds the new value from W + 1. A read samples the registers in W, without the
-events counted at the end of W, and samples a ``KEY`` word in W + 1. The acknowledge rises at the end of W + 1. Each
+events counted at the end of W, and samples a ``KEY`` word in W + 1. The acknowledge rises at the end of W + 3. Each
 register is sampled by the pipeline in a fixed cycle of the op, so a write applies to every descriptor whose sampling
 cycle is W + 1 or later:
 

@@ -14,7 +14,8 @@ module descriptor_input (
   input  logic         query_request,
   input  logic [9:0]   query_key_write,
   input  logic [31:0]  write_data,
-  output logic [295:0] query_key,
+  input  logic [3:0]   query_read_index,
+  output logic [31:0]  query_read_word,
 
   output logic         op_valid,
   output logic         op_query,
@@ -38,21 +39,30 @@ module descriptor_input (
   logic [8:2]       query_line;
   logic             last_clk;
   logic [7:0]       key_last;          // key bits 295:288
+  logic [295:0]     query_key;
+  logic             key_reset_n;
+  logic [9:0][31:0] query_words;
 
   // QUERY KEY
+  // The key words take the core reset one cycle late from a register of their own, so that the reset tree does not
+  // reach across the die to them within a cycle. Software cannot reach them before the initialisation sweep ends.
+  always_ff @(posedge clk) begin
+    key_reset_n <= rst_n;
+  end
+
   for (genvar w = 0; w < 9; w++) begin : g_word
     logic        word_clk;
     logic [31:0] key_word;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || query_key_write[w]),
+      .enable      (!key_reset_n || query_key_write[w]),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      if (!rst_n) begin
+      if (!key_reset_n) begin
         key_word <= '0;
       end else begin
         key_word <= write_data;
@@ -64,13 +74,13 @@ module descriptor_input (
 
   clock_gate u_last_gate (
     .clk         (clk),
-    .enable      (!rst_n || query_key_write[9]),
+    .enable      (!key_reset_n || query_key_write[9]),
     .test_enable (test_enable),
     .gated_clk   (last_clk)
   );
 
   always_ff @(posedge last_clk) begin
-    if (!rst_n) begin
+    if (!key_reset_n) begin
       key_last <= '0;
     end else begin
       key_last <= write_data[7:0];
@@ -79,8 +89,19 @@ module descriptor_input (
 
   assign query_key[295:288] = key_last;
 
+  // QUERY KEY READ
+  // The word is registered here, beside the key, so that the register file's read multiplexer in the south-east
+  // takes one 32-bit word from the west and not the whole key.
+  assign query_words = {24'b0, query_key};
+
+  always_ff @(posedge clk) begin
+    query_read_word <= query_words[query_read_index];
+  end
+
   // INPUT REGISTER
-  // A descriptor that is taken has the cycle; a waiting query takes any other cycle.
+  // A descriptor that is taken has the cycle; a waiting query takes any other cycle. The key register chooses
+  // between the pins and the query key before the edge, so that it drives the op and lookup buses straight from
+  // the west channel.
   assign taken = desc_valid && enable && ready;
   assign insert_query = query_request && !taken;
 
@@ -94,16 +115,14 @@ module descriptor_input (
     end
   end
 
-  // The key register loads the pins in every cycle and the query key joins after it, so the late desc_valid reaches
-  // only the valid and query flags. Cycle 1 has the time for the multiplexer.
   always_ff @(posedge clk) begin
-    key_register <= desc_data[295:0];
+    key_register <= insert_query ? query_key : desc_data[295:0];
     op_length <= desc_data[311:296];
     op_epoch <= epoch;
     tail <= desc_data[335:312];
   end
 
-  assign op_key = op_query ? query_key : key_register;
+  assign op_key = key_register;
 
   // DELAY LINE
   always_ff @(posedge clk) begin

@@ -80,7 +80,9 @@ module hhm_top (
   logic [3:0]       cfg_addr;
   logic [3:0][31:0] cfg_rdata;
 
-  logic [295:0]     query_key;
+  logic [3:0]       query_read_index;
+  logic [5:0]       session_read_index;
+  logic [31:0]      query_read_word;
   logic             query_request;
   logic             query_busy;
   logic             query_done;
@@ -128,7 +130,7 @@ module hhm_top (
     .epoch              (epoch),
     .credits            (credits),
     .statistics         (statistics),
-    .query_key          (query_key),
+    .query_read_word    (query_read_word),
     .query_busy         (query_busy),
     .query_done         (query_done),
     .query_timeout      (query_timeout),
@@ -148,6 +150,8 @@ module hhm_top (
     .session_index      (session_index),
     .session_write      (session_write),
     .query_key_write    (query_key_write),
+    .query_read_index   (query_read_index),
+    .session_read_index (session_read_index),
     .advance_command    (advance_command),
     .query_command      (query_command),
     .cfg_valid          (cfg_valid),
@@ -199,7 +203,8 @@ module hhm_top (
     .query_request   (query_request),
     .query_key_write (query_key_write),
     .write_data      (write_data),
-    .query_key       (query_key),
+    .query_read_index (query_read_index),
+    .query_read_word (query_read_word),
     .op_valid        (op_valid),
     .op_query        (op_query),
     .op_key          (op_key),
@@ -366,6 +371,7 @@ module hhm_top (
     .test_enable  (test_enable),
     .write_enable (session_write),
     .access_index (session_index),
+    .read_index   (session_read_index),
     .write_data   ({write_data[31], write_data[23:0]}),
     .access_entry (access_entry),
     .mirror_index (session),

@@ -19,7 +19,7 @@ module register_file (
   input  logic [1:0]       epoch,
   input  logic [7:0]       credits,
   input  logic [5:0][31:0] statistics,
-  input  logic [295:0]     query_key,
+  input  logic [31:0]      query_read_word,
   input  logic             query_busy,
   input  logic             query_done,
   input  logic             query_timeout,
@@ -43,6 +43,8 @@ module register_file (
   output logic [5:0]       session_index,
   output logic             session_write,
   output logic [9:0]       query_key_write,
+  output logic [3:0]       query_read_index,
+  output logic [5:0]       session_read_index,
   output logic             advance_command,
   output logic             query_command,
   output logic [3:0]       cfg_valid,
@@ -59,6 +61,7 @@ module register_file (
   logic              start;
   logic              decode_stage;
   logic              fetch_stage;
+  logic              hold_stage;
   logic              read_stage;
   logic [9:0]        address;
   logic              write;
@@ -74,7 +77,8 @@ module register_file (
   logic [31:0]       local_read;
   logic [24:0]       session_read;
   logic [31:0]       first_read;
-  logic [9:0][31:0]  query_words;
+  logic [3:0][31:0]  key_read;
+  logic              query_word;
 
   // REQUEST CROSSING
   synchroniser u_request_sync (
@@ -85,18 +89,21 @@ module register_file (
 
   // Requests are refused until the initialisation sweep has finished. The sweep keeps ready low far longer than
   // the APB side takes to see it and drop a request raised before a core reset, so such a request is never taken.
-  assign start = request_sync && ready && !acknowledge && !decode_stage && !fetch_stage && !read_stage;
+  assign start = request_sync && ready && !acknowledge && !decode_stage && !fetch_stage && !hold_stage &&
+                 !read_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_stage <= 1'b0;
       fetch_stage <= 1'b0;
+      hold_stage <= 1'b0;
       read_stage <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       decode_stage <= start;
       fetch_stage <= decode_stage;
-      read_stage <= fetch_stage;
+      hold_stage <= fetch_stage;
+      read_stage <= hold_stage;
       acknowledge <= request_sync && (read_stage || acknowledge);
     end
   end
@@ -110,11 +117,17 @@ module register_file (
     end
   end
 
-  // The rows' copy of the word address loads only for key accesses, so it is a register of its own and can be placed
-  // toward the rows while the decode stays beside the register file.
+  // The copies of the address for the rows, the query key and the session table load only for their own group, so
+  // each is a register of its own and can be placed beside what it selects.
   always_ff @(posedge clk) begin
     if (start && request_address[9:6] == GROUP_KEY) begin
       cfg_addr <= request_address[3:0];
+    end
+    if (start && request_address[9:6] == GROUP_LOCAL && request_address[5:4] == 2'b10) begin
+      query_read_index <= request_address[3:0];
+    end
+    if (start && request_address[9:6] == GROUP_SESSION) begin
+      session_read_index <= request_address[5:0];
     end
   end
 
@@ -125,7 +138,7 @@ module register_file (
   assign statistic_index = address[2:0];
   assign count_index = address[1:0];
   assign session_index = address[5:0];
-  assign query_words = {24'b0, query_key};
+  assign query_word = group == GROUP_LOCAL && word[5:4] == 2'b10 && word_low <= 4'd9;
   assign local_write = decode_stage && write && group == GROUP_LOCAL;
 
   assign advance_command = local_write && word == 6'd3 && write_data[0];
@@ -183,7 +196,7 @@ module register_file (
       6'd7: local_data = {16'b0, query_wait};
       6'd8: local_data = {24'b0, credits};
       6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21: local_data = statistics[statistic_index];
-      6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39, 6'd40, 6'd41: local_data = query_words[word_low];
+      6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39, 6'd40, 6'd41: local_data = '0;
       6'd48: local_data = '0;
       6'd49: local_data = {18'b0, query_session, 3'b0, query_current, query_found, query_timeout, query_done, query_busy};
       6'd50: local_data = {2'b0, query_minimum};
@@ -202,17 +215,20 @@ module register_file (
   end
 
   // READ PIPELINE
-  // The address fans out to the statistics, the session table and the rows across the top, so the local
-  // multiplexer and the session table are each registered before they are joined. The key words come from the
-  // rows one cycle after cfg_addr and join in the last stage.
+  // The address fans out to the statistics, the session table, the query key and the rows across the top, so each
+  // source is registered before they are joined. The rows' key words come one cycle after cfg_addr from both outer
+  // channels and are registered once more at the top, which costs the hold stage.
   always_ff @(posedge clk) begin
     local_read <= local_data;
     session_read <= session_entry;
+    key_read <= cfg_rdata;
   end
 
   always_ff @(posedge clk) begin
     if (group == GROUP_SESSION) begin
       first_read <= {session_read[24], 7'b0, session_read[23:0]};
+    end else if (query_word) begin
+      first_read <= query_read_word;
     end else begin
       first_read <= local_read;
     end
@@ -225,7 +241,7 @@ module register_file (
       if (!mapped) begin
         response_data <= '0;
       end else if (group == GROUP_KEY) begin
-        response_data <= cfg_rdata[address[5:4]];
+        response_data <= key_read[address[5:4]];
       end else begin
         response_data <= first_read;
       end

@@ -6,6 +6,7 @@ module session_table (
   input  logic        write_enable,
   input  logic [5:0]  access_index,
   input  logic [24:0] write_data,       // {enable, destination[9:0], truncation[13:0]}
+  input  logic [5:0]  read_index,
   output logic [24:0] access_entry,
   input  logic [5:0]  mirror_index,
   output logic [24:0] mirror_entry
@@ -38,7 +39,7 @@ module session_table (
   end
 
   // READ PORTS
-  assign access_entry = entries[access_index];
+  assign access_entry = entries[read_index];
   assign mirror_entry = entries[mirror_index];
 
 endmodule

@@ -8,7 +8,7 @@ set synth_gate_min_flops 8
 
 # FLOORPLAN
 set core_utilization 0.54
-set core_aspect 0.7
+set core_aspect 0.8              ;# the cache then fills the top's east column between two channels
 set sram_channel 10.8          ;# pin channel between the banks of a facing pair
 set middle_band 10.8           ;# least height between the strips
 set macro_halo_x 1.08

@@ -9,14 +9,14 @@ init_outline
 # under the north channel, and the top's own logic the south-east.
 set rows [find_macros sketch_row]
 set cache [lindex [find_macros flow_cache] 0]
-set north [expr {2 * $channel_width + $row_height}]
-set east [expr {2 * $channel_width + $row_width}]
-foreach row $rows x [list $channel_width $east $channel_width $east] y [list $north $north $channel_width $channel_width] \
+set north [expr {2 * $channel + $row_height}]
+set east [expr {2 * $channel + $row_width}]
+foreach row $rows x [list $channel $east $channel $east] y [list $north $north $channel $channel] \
     orientation {R0 R0 MX MX} {
   place_macro -macro_name [$row getName] -location [list $x $y] -orientation $orientation
 }
 place_macro -macro_name [$cache getName] -orientation R0 \
-  -location [list [expr {$die_width - $core_margin - $cache_width}] [expr {$die_height - $channel_width - $cache_height}]]
+  -location [list [expr {$east + $row_width + $cache_gap}] [expr {$die_height - $channel - $cache_height}]]
 
 # CHANNELS
 # The middle channel carries the op and lookup buses, and the north and south channels the count,
@@ -24,10 +24,10 @@ place_macro -macro_name [$cache getName] -orientation R0 \
 # rows. Repeaters may still be legalised there.
 set array_east [expr {$east + $row_width}]
 set channel_boxes [list \
-  [list $channel_width [expr {$channel_width + $row_height}] $array_east $north] \
-  [list [expr {$channel_width + $row_width}] $channel_width $east [expr {$north + $row_height}]] \
-  [list $channel_width $core_margin $array_east $channel_width] \
-  [list $channel_width [expr {$north + $row_height}] $array_east [expr {$die_height - $core_margin}]]]
+  [list $channel [expr {$channel + $row_height}] $array_east $north] \
+  [list [expr {$channel + $row_width}] $channel $east [expr {$north + $row_height}]] \
+  [list $channel $core_margin $array_east $channel] \
+  [list $channel [expr {$north + $row_height}] $array_east [expr {$die_height - $core_margin}]]]
 foreach box $channel_boxes {
   create_blockage -region $box -soft
 }
@@ -36,7 +36,7 @@ foreach box $channel_boxes {
 # The descriptor comes in along the whole west edge, in bit order on M4 and M6, to the input registers in
 # the west channel. Mirror requests leave east beside the top's own logic, and APB, scan, clocks and resets
 # enter from the south, clocks and resets in the middle.
-set logic_top [expr {($die_height - $channel_width - $cache_height) / $die_height}]
+set logic_top [expr {($die_height - $channel - $cache_height) / $die_height}]
 set east_start [expr {1.0 - $east_width / $die_width}]
 # desc_valid stands in the middle of the bus, because it selects every bit of the input register.
 set descriptor [lsort -dictionary [port_names {desc_data*}]]
@@ -52,14 +52,15 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.144
 # TAPS
 insert_taps $macro_halo_x $macro_halo_y
 
-# WEST INPUT REGISTER
-# op_query selects between the input register and the query key for every bit of the op and lookup buses in
-# cycle 1, and op_valid goes to all five partitions with them. Both flags are fixed at the west end of the
-# middle channel, where the buses start. Left free, the placer pulls them and the key multiplexer east towards
-# the cache and the top's own logic, and the buses cross the die twice.
-set mouth_y [expr {$channel_width + $row_height + $channel_width / 2}]
-foreach flag {op_query_reg op_valid_reg} offset {0 1} {
-  place_in_row $flag [expr {$core_margin + 1.08}] [expr {$mouth_y + $offset * 0.54}]
+# WEST DECISION FLOPS
+# desc_valid decides in cycle 0, with the query request, whether the key register takes the pins or the query key,
+# and the op flags and the query's busy and timeout flags follow the same decision. These flops are fixed at the
+# west end of the middle channel beside the desc_valid pin, and the place stage pulls the logic that feeds only
+# them and the key register beside them.
+set mouth_y [expr {$channel + $row_height + $channel / 2}]
+set decision_flops {query_request_reg query_busy_reg query_timeout_reg op_valid_reg op_query_reg}
+foreach flop $decision_flops offset {-2 -1 0 1 2} {
+  place_in_row $flop [expr {$core_margin + 1.08}] [expr {$mouth_y + $offset * 0.54}]
 }
 
 # GRID

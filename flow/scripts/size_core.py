@@ -17,6 +17,10 @@ def snap(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 3)
 
 
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 3)
+
+
 def tap_area(width, height, strip_macros, macro_height, macro_halo):
     # Each row segment ends in a tap on both sides, and rows beside the SRAM strips (halo included) are cut by
     # every macro. Segments between macros are short enough to need no inner tap.
@@ -71,12 +75,19 @@ def size_top(args):
     margin = args.margin
 
     # The rows stand two across and two high in the west, with channels (die edge to block) along the west,
-    # north and south edges, between the rows and between the rows and the east column.
-    height = snap(3 * channel + 2 * row["die_height"], OUTLINE_GRID)
+    # north and south edges, between the rows and between the rows and the east column. The height snaps down, so
+    # the channels come out at or under their limit.
+    height = snap_down(3 * channel + 2 * row["die_height"], OUTLINE_GRID)
+    channel = round((height - 2 * row["die_height"]) / 3, 3)
     width = snap(2 * height, 2 * SITE_WIDTH)
     east_width = width - margin - 3 * channel - 2 * row["die_width"]
     if east_width < cache["die_width"]:
         sys.exit(f"hhm_top: the east column is {east_width:.1f} um wide, the cache {cache['die_width']} um")
+
+    # The cache stands in the middle of the east column, and the gaps on both sides of it are channels too.
+    cache_gap = (width - 2 * channel - 2 * row["die_width"] - cache["die_width"]) / 2
+    if cache_gap > args.channel:
+        sys.exit(f"hhm_top: the cache leaves {cache_gap:.2f} um on each side (channels at most {args.channel} um)")
 
     # The top's own logic goes south-east, under the cache, which stands below the north channel.
     logic_height = height - channel - cache["die_height"] - margin
@@ -97,6 +108,7 @@ def size_top(args):
         "cache_width": cache["die_width"],
         "cache_height": cache["die_height"],
         "east_width": round(east_width, 3),
+        "cache_gap": round(cache_gap, 3),
         "logic_area": round(logic_area, 1),
         "logic_density": round(cells["cell_area_um2"] / logic_area, 3),
     }
