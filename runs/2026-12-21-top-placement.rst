@@ -63,3 +63,41 @@ Open
 
 The top does not meet the placed-timing goal (WNS no worse than -47 ps). Routing, the clock tree and hold repair
 are not run. Channel congestion (review findings 6 and 7) needs global routing and is not measured yet.
+
+Fourth run
+----------
+
+The top's nets into the partitions carried no transition limit, because the partitions' views have none on their
+pins, so ``repair_design`` left 400 um channel nets unrepeated (1.4 ns of slew at ``u_row0/op_key[57]``). The SDC
+now sets the kit's 320 ps on every net. Moving the key multiplexer ahead of the input register (the register then
+drives the buses) removed the cycle-1 paths, but the decision logic of cycle 0 and the register file's read
+multiplexers moved into the south-east instead. Each of these runs was read path by path, with the cell
+locations::
+
+   296  -571.0 desc_valid -> op_key[*]_reg/D                          (taken gate at x = 382 um)
+    30  -520.3 session_index[*]_reg/QN -> response_data[*]_reg/D      (row key words via both outer channels)
+    32  -431.9 query_read_index[*]_reg/QN -> query_read_word[*]_reg/D (west multiplexer, south-east flops)
+
+Fixes in ``94447f0``:
+
+* RTL: the query key read word and the session table each get an address copy of their own, the rows' key words
+  are registered at the top before the group multiplexer (one more core cycle per access, still six APB wait
+  states in the bench), and the query key takes the core reset one cycle late from a local register.
+* Floorplan: the five cycle-0 decision flops (``query_request``, ``query_busy``, ``query_timeout``, ``op_valid``,
+  ``op_query``) are fixed beside ``desc_valid``.
+* Place stage (``flow/hhm_top/place.tcl``): before repair, the key register and the read word go to the west end
+  of the middle channel, and every combinational cell in their fan-in follows them when all its loads are there.
+  A small cell that also feeds the south-east is copied for its west loads (45 copies, mostly repair buffers,
+  plus the ``taken`` gate and the reset multiplexer). Fixing single flops without the copies only moved the
+  crossing elsewhere (-788 ps and -911 ps in two trials).
+
+Result on the 453.6 x 226.8 um outline (own analysis script, every violating endpoint)::
+
+   slow   setup wns     -4.5 ps  tns       -7.2 ps  hold wns      0.7 ps
+   fast   setup wns    122.9 ps  tns        0.0 ps  hold wns     -6.9 ps
+      4 -4.5 desc_valid -> op_key[*]_reg/D
+
+The top meets the placement goal (-47 ps). ``hhm_top_place.png`` shows the input logic at the mouth of the middle
+channel. This run read the partitions' abstracts of ``c648ae2`` (placed, not routed) and had no scan flops, and
+the outline has since changed: channels snap down to 11.52 um and the cache, at an aspect of 0.8, stands in the
+middle of the east column, so that no gap exceeds 12 um. Both are checked again on the routed partitions.

@@ -78,6 +78,16 @@ routing, which no run has reached yet. Area is the die.
      - not routed
      - not routed
      - 102,876
+   * - top with the west input logic
+     - ``94447f0``
+     - ``hhm_top``
+     - detailed placement
+     - -4.5
+     - -7.2
+     - -6.9
+     - not routed
+     - not routed
+     - 102,876
 
 Records:
 

@@ -29,7 +29,7 @@ tree; such figures on the SRAM's typical-only Liberty view are estimates.
 | promotion visible to arrivals | 12 cycles after the crossing | 7 cycles by the schedule; every descriptor from the crossing plus 7 mirrored in the bench | bench `+test=mirror`, `b6c8aa2` |
 | placed setup WNS at SS, sketch_row | no worse than -47 ps (5% of the period) | +44.5 ps | runs/2026-12-21-partition-placement.rst, `c648ae2` |
 | placed setup WNS at SS, flow_cache | no worse than -47 ps | +72.5 ps | runs/2026-12-21-partition-placement.rst, `c648ae2` |
-| placed setup WNS at SS, hhm_top | no worse than -47 ps | -231 ps best (`c38b56d`), -404.7 ps on `0290f50`, missed (open) | runs/2026-12-21-top-placement.rst |
+| placed setup WNS at SS, hhm_top | no worse than -47 ps | -4.5 ps on `94447f0` (previous outline, placed partition views) | runs/2026-12-21-top-placement.rst |
 | synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 21,460 first, 20,904 now | runs/2026-12-21-first-synthesis.rst |
 | synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,818 at STASH_DEPTH 17 | runs/2026-12-21-first-synthesis.rst |
 | synthesised cells, hhm_top own logic | estimate 13,000, planned 26,000 | 15,746 | runs/2026-12-21-first-synthesis.rst |
@@ -72,9 +72,8 @@ only when the content of one of their inputs changes.
 
 Each stands in `signoff/pending` with its figure, and the run records give the causes.
 
-* The top misses the placed-timing goal: -404.7 ps on the current commit (-231 ps at best on an earlier one). The
-  west input register's query multiplexer and the register file's read path are placed away from the west channel.
-  Both partitions meet the goal.
+* The top met the placed-timing goal (-4.5 ps) on the previous outline with the partitions' placed views. The
+  outline with 11.52 um channels, scan and the routed partitions' views are not placed together yet.
 * Mutant draws of the partitions: the row catches 16 of 30 and the cache 23 of 30 (bar 26). Nine of the row's survivors cannot be seen at the ports (four of them change only previous-epoch
   halves, which read zero until the half-value aging ECO), and four change only the sweep time.
 * Not run yet: scan insertion and the scan shift simulation, clock trees and the insertion-delay check, global and
