@@ -44,6 +44,7 @@ docs() {
 step lock signoff lock
 step model python3 -m pytest -q -p no:cacheprovider model/tests
 step cases python3 model/generate_cases.py --check
+step partition_cases python3 model/generate_partition_cases.py --check
 step docs docs
 step four_state checks/four_state/run.sh --out "$out/four_state"
 step coverage checks/coverage/run.sh --out "$out/coverage"

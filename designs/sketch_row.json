@@ -13,46 +13,18 @@
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "hhm_tb",
-    "files": [
-      "rtl/cache_hash.sv",
-      "rtl/cache_table.sv",
-      "rtl/cache_stash.sv",
-      "rtl/cache_drain.sv",
-      "rtl/cache_sweep.sv",
-      "rtl/flow_cache.sv",
-      "rtl/synchroniser.sv",
-      "rtl/reset_synchroniser.sv",
-      "rtl/apb_slave.sv",
-      "rtl/register_file.sv",
-      "rtl/epoch_control.sv",
-      "rtl/descriptor_input.sv",
-      "rtl/minimum_unit.sv",
-      "rtl/session_table.sv",
-      "rtl/mirror_output.sv",
-      "rtl/promotion.sv",
-      "rtl/query_control.sv",
-      "rtl/statistics.sv",
-      "rtl/hhm_top.sv",
-      "tb/hhm_tb.sv"
-    ],
+    "top": "sketch_row_tb",
+    "files": ["tb/sketch_row_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
-    "instance": "dut.u_row0",
+    "data": ["tests/cases/sketch_row"],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=counters",
-      "+test=mirror",
-      "+test=credits",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=epochs",
       "+test=keys",
-      "+test=stash",
-      "+test=registers",
-      "+test=aging",
-      "+test=tables"
+      "+test=reset",
+      "+test=sweep",
+      "+test=aging"
     ]
   },
   "spec": "doc/plan.rst",

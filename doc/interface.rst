@@ -251,7 +251,8 @@ sketch_row
    * - ``cfg_rdata``
      - out
      - 32
-     - shadow key word at ``cfg_addr``, one cycle after ``cfg_addr``, unused bits 0
+     - shadow key word at ``cfg_addr``, two cycles after ``cfg_addr`` (the row registers the address first), unused
+       bits 0
    * - ``ep_epoch``
      - in
      - 2
@@ -534,8 +535,9 @@ cycle is W + 1 or later:
      - loaded into the input register with the query op
 
 A ``KEY`` write drives ``cfg_addr`` and ``cfg_wdata`` from cycle W, where they stay until the next access, and
-pulses ``cfg_valid`` of its row in W + 1. A ``KEY`` read drives ``cfg_addr`` from W and takes ``cfg_rdata`` in
-W + 1.
+pulses ``cfg_valid`` of its row in W + 1. The row registers the configuration bus, so the shadow word is written at
+the end of W + 2. A ``KEY`` read drives ``cfg_addr`` from W, the row reads the word in W + 1, and the top takes
+``cfg_rdata`` in W + 2.
 
 Statistics
 ~~~~~~~~~~
@@ -741,7 +743,7 @@ Sketch rows
    * - ``KEY`` write under traffic
      - Ops keep hashing with the active key. The shadow becomes active with the first op of the next epoch, in all
        four rows together.
-   * - ``KEY`` write performed by the core in cycle 0 of the first op of a new epoch, or later
+   * - ``KEY`` write performed by the core in cycle -1 of the first op of a new epoch, or later
      - Not part of that switch. It stays in the shadow copy until the next one. Writes performed earlier are
        included.
    * - op offered while the row is in its initialisation sweep

@@ -560,6 +560,11 @@ channel east of them, two rows and the east margin use 348 um, which leaves an e
 it, 7,520 um2 against 3,120 um2 at a density of 50%. The flow sizes the die from the synthesised areas by the same
 rules, so these figures are estimates until the first synthesis.
 
+After the first synthesis a row die is 156.6 x 95.04 um. The cache stands at an aspect of 0.8 (91.5 x 114.5 um),
+wider than the estimate, so that it fills the east column with at most 12 um on either side. The top's height snaps
+down to a multiple of 2.16 um, 224.64 um, which gives channels of 11.52 um and a die of 449.28 x 224.64 um. The
+cache stands in the middle of the 113 um east column, 10.8 um from the rows and from the die edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
@@ -761,9 +766,10 @@ Each budget gives the top its need plus half of the spare time, rounded to 25 ps
      - 160
      - 113
 
-All figures are in ps. The row decodes ``cfg_addr`` into the clock-gate enables of its shadow key words and into
-its read multiplexer before any register, so its need behind those pins is 250 ps (decode and 62 ps of clock-gate
-setup). An input register there would free the top but add a cycle to every key access. The reset pin is the
+All figures are in ps. The row registers ``cfg_valid``, ``cfg_addr`` and ``cfg_wdata`` before it decodes them into
+the clock-gate enables of its shadow key words and into its read multiplexer, so its need behind those pins is only
+the register's setup. That register adds a cycle to every key access (see the interface's register timing), which
+the register file's pipeline absorbs. The reset pin is the
 tightest, because the partition needs a fan-out tree behind it. Its rounding went to the partition, and the top can
 start a buffer tree for the core reset early. A second reset register stage in each partition would change
 the reset latency and is not planned.

@@ -157,13 +157,15 @@ module cache_stash
     end
   end
 
+  // A pick whose entry dies at the epoch turn is dropped, because a promotion can claim the freed slot at the next
+  // edge, before the drain reads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       picked_valid <= 1'b0;
       picked <= '0;
     end else begin
-      picked_valid <= |candidate;
-      picked <= pick;
+      picked_valid <= |(pick & ~invalidate);
+      picked <= pick & ~invalidate;
     end
   end
 
