@@ -53,11 +53,19 @@ step coverage checks/coverage/run.sh --out "$out/coverage"
 signoff_step signoff/hhm_top.toml --only lock,design,bench,mutants -j "$SIGNOFF_CORES" --out "$out/function-hhm_top" \
   > "$out/function-hhm_top.log" 2>&1 &
 function_job=$!
+partition_jobs=()
+for level in sketch_row flow_cache; do
+  signoff_step signoff/$level.toml --only lock,design,bench,mutants -j 3 --out "$out/function-$level" \
+    > "$out/function-$level.log" 2>&1 &
+  partition_jobs+=("$level:$!")
+done
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place_sketch_row make ci-place-sketch_row THREADS="$THREADS"
 step floorplan_sketch_row python3 checks/floorplan_check.py --level sketch_row --db build/sketch_row/gplace.odb \
   --pending signoff/pending
+step targets_sketch_row python3 checks/targets/targets.py --level sketch_row --items utilization,slvt \
+  --db build/sketch_row/gplace.odb --pending signoff/pending
 step synth_flow_cache make synth-flow_cache THREADS="$THREADS"
 step synth_hhm_top make synth-hhm_top THREADS="$THREADS"
 
@@ -80,6 +88,23 @@ else
   echo "FAIL  function-hhm_top"
 fi
 grep -E "^(PASS|FAIL|OPEN|N/A)  |^SIGNOFF|^figures" "$out/function-hhm_top.log" | sed 's/^/      /'
+
+for entry in "${partition_jobs[@]}"; do
+  level=${entry%%:*}
+  if wait "${entry##*:}"; then
+    passed=$((passed + 1))
+    echo "PASS  function-$level"
+  else
+    failed=$((failed + 1))
+    failures+=("function-$level")
+    echo "FAIL  function-$level"
+  fi
+  grep -E "^(PASS|FAIL|OPEN|N/A)  |^SIGNOFF" "$out/function-$level.log" | sed 's/^/      /'
+done
+
+# The bench figures of the top's function run against the latency and promotion limits.
+step targets_bench python3 checks/targets/targets.py --level hhm_top --items latency,promotion \
+  --bench-report "$out/function-hhm_top/report.json" --pending signoff/pending
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

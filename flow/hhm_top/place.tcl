@@ -1,7 +1,7 @@
 # WEST INPUT LOGIC
 # Global placement leaves the cycle-0 logic between desc_valid and the west registers (the key register's
 # multiplexer, the query insert decision, the op flags) in the south-east with the rest of the top's logic.
-# Before repair, the key register and the query key's read word go to the west end of the middle channel, and
+# Before repair, the input register and the query key's read word go to the west end of the middle channel, and
 # the combinational cells that feed them follow. A cell that also feeds the south-east is copied, and the copy
 # takes the west loads, so that no path crosses the die twice. The copies are few simple gates and buffers
 # (desc_valid's buffer and the taken gate).
@@ -10,7 +10,7 @@ proc west_registers {} {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[regexp {^(op_key|query_read_word)\\\[[0-9]+\\\]_reg$} $name]
+    if {[regexp {^(op_key|op_length|op_epoch|u_descriptor_input\.tail|query_read_word)\\\[[0-9]+\\\]_reg$} $name]
         || $name in {op_valid_reg op_query_reg query_request_reg query_busy_reg query_timeout_reg}} {
       lappend registers $inst
     }
@@ -60,10 +60,15 @@ proc copy_for_loads {inst loads} {
   return $copy
 }
 
+# A register is followed through its data input only, so the scan enable and scan input nets stay out.
 proc input_drivers {inst} {
   set drivers {}
+  set register [is_register $inst]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {$register && [[$iterm getMTerm] getName] ne "D"} {
       continue
     }
     foreach source [[$iterm getNet] getITerms] {
@@ -87,7 +92,7 @@ proc pull_west_logic {max_depth max_copies} {
   foreach register [west_registers] {
     if {[$register getPlacementStatus] ni {FIRM LOCKED}} {
       set column [expr {$index % 3}]
-      set step [expr {$index / 3 - 55}]
+      set step [expr {$index / 3 - 62}]
       $register setLocation [ord::microns_to_dbu [expr {7.0 + 1.5 * $column}]] [expr {$mouth_y + $step * 270}]
       incr index
     }
@@ -183,4 +188,4 @@ proc pull_west_logic {max_depth max_copies} {
   puts "west input logic: [llength [west_registers]] registers, $moved cells moved, $copies of them copies"
 }
 
-pull_west_logic 12 64
+pull_west_logic 12 160
