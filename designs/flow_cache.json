@@ -42,7 +42,8 @@
       "+test=hash",
       "+test=tables",
       "+test=reset",
-      "+test=turn"
+      "+test=turn",
+      "+test=copies"
     ]
   },
   "spec": "doc/plan.rst",

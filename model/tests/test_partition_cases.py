@@ -306,6 +306,27 @@ def test_keyed_flows_have_their_indices():
         assert cache_fields(key)[1:] == (index0, index1)
 
 
+def test_keyed_flows_can_fix_the_whole_value():
+    case = generator.CacheCase("keys", 13)
+    digest = case.rng.getrandbits(46)
+    key = case.keyed(300, 17, digest_bits=((1 << 46) - 1, digest), span=296)
+    assert cache_fields(key) == (digest, 300, 17)
+
+
+def test_crossed_lookups_hold_a_drain_while_the_sweep_ends():
+    case = generator.CacheCase("cross", 14)
+    generator.cache_setup(case)
+    blocker = generator.CrossBlocker(case, 2, 1)
+    held = case.keyed((2 << 7) | 5, (1 << 7) | 9)
+    blocker.lookup(held, promote=3)
+    blocker.step(12)
+    case.advance()
+    blocker.step(2)
+    blocker.wait_swept()
+    assert case.model.occupancy() == 1
+    assert case.model.events.get("drain blocked", 0) > 512
+
+
 def test_placed_row_flows_reach_their_counter():
     case = generator.RowCase("keys", 12)
     case.hasher = ToeplitzHash(KEY)
