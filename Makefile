@@ -22,16 +22,17 @@ LEVELS := $(PARTITIONS) hhm_top
 RTL := rtl/hhm_pkg.sv $(filter-out rtl/hhm_pkg.sv rtl/fakeregfile_128x64.sv,$(sort $(wildcard rtl/*.sv)))
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 STAMP = $(PYTHON) flow/scripts/stamp.py
-FLOW_LIB := flow/lib/kit.tcl flow/lib/common.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl
 SDC = constraints/$(1)_func.sdc
 SETUP = flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
-# Runs a stage in OpenROAD and adds its run time to build/LEVEL/logs/times.txt.
+# Runs a stage in OpenROAD and adds its run time to build/LEVEL/logs/times.txt. A fourth argument adds
+# options of OpenROAD's own.
 define openroad_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@start=$$(date +%s); \
 	LEVEL=$(1) THREADS=$(THREADS) PYTHON=$(PYTHON) SDC=$(call SDC,$(1)) $(3) \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log build/$(1)/logs/$(2).log flow/stages/$(2).tcl \
+	  $(OPENROAD) -exit -no_init $(4) -threads $(THREADS) -log build/$(1)/logs/$(2).log flow/stages/$(2).tcl \
 	  > /dev/null 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt; \
 	tail -3 build/$(1)/logs/$(2).log
@@ -70,14 +71,14 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 
 build/$(1)/gplace.stamp: build/$(1)/floorplan.odb FORCE
 	@$(STAMP) $$@ build/$(1)/floorplan.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/gplace.tcl $(call SETUP,$(1)) \
-	  $$(wildcard flow/$(1)/eco.tcl) $$(BLOCK_VIEWS_$(1))
+	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/gplace.tcl) $$(BLOCK_VIEWS_$(1))
 
 build/$(1)/gplace.odb: build/$(1)/gplace.stamp
 	$$(call openroad_stage,$(1),gplace)
 
 build/$(1)/place.stamp: build/$(1)/gplace.odb FORCE
 	@$(STAMP) $$@ build/$(1)/gplace.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/place.tcl $(call SETUP,$(1)) \
-	  $$(wildcard flow/$(1)/place.tcl) $$(BLOCK_VIEWS_$(1))
+	  $$(BLOCK_VIEWS_$(1))
 
 build/$(1)/place.odb: build/$(1)/place.stamp
 	$$(call openroad_stage,$(1),place)
@@ -89,14 +90,14 @@ build/$(1)/place.png: build/$(1)/place.odb flow/scripts/picture.py
 	  $$(foreach block,$$(PICTURE_BLOCKS_$(1)),--lef build/$$(block)/$$(block).lef --macro $$(block)) 2> /dev/null
 endef
 
-# The top reads each partition as a LEF of its placed block and one timing view per corner, each written in
-# a session with that corner alone.
+# The top reads each partition as a LEF of its routed block and one timing view per corner, each written in
+# a session with that corner alone from the extracted parasitics.
 define abstract_rules
 .PHONY: abstract-$(1)
 abstract-$(1): build/$(1)/$(1).lef
 
-build/$(1)/abstract.stamp: build/$(1)/place.odb FORCE
-	@$(STAMP) $$@ build/$(1)/place.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/abstract.tcl $(call SETUP,$(1))
+build/$(1)/abstract.stamp: build/$(1)/final.odb FORCE
+	@$(STAMP) $$@ build/$(1)/final.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/abstract.tcl $(call SETUP,$(1))
 
 build/$(1)/$(1).lef: build/$(1)/abstract.stamp
 	@rm -f build/$(1)/$(1).lef
@@ -113,12 +114,89 @@ PICTURE_BLOCKS_hhm_top = $(PARTITIONS)
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 
+# CLOCK TREE, ROUTING AND GDS
+# Stages after placement run cts, groute, route and final, each saving build/LEVEL/STAGE.odb; final also
+# writes final.def and final.v, and the GDS is streamed from final.def with the kit's cell layouts (and the
+# partitions' GDS at the top). The SRAM has no layout in the kit and stays an empty cell, which sign-off
+# takes as a black box.
+ROUTE_LIB := flow/lib/route.tcl
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_LIBS := $(foreach block,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(block)/$(block)_$(corner).lib) \
+  build/$(block)/$(block)_slow.latency)
+BLOCK_LIBS_hhm_top = $(BLOCK_LIBS)
+BLOCK_GDS_hhm_top = $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
+
+define backend_rules
+.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1): build/$(1)/cts.odb
+groute-$(1): build/$(1)/groute.odb build/$(1)/reports/groute_congestion.png
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.gds
+gds-$(1): build/$(1)/final.gds
+
+build/$(1)/cts.stamp: build/$(1)/place.odb FORCE
+	@$(STAMP) $$@ build/$(1)/place.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/cts.tcl \
+	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
+
+build/$(1)/cts.odb: build/$(1)/cts.stamp
+	$$(call openroad_stage,$(1),cts)
+
+build/$(1)/groute.stamp: build/$(1)/cts.odb FORCE
+	@$(STAMP) $$@ build/$(1)/cts.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/groute.tcl \
+	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
+
+# The router's congestion map is drawn only in a session with the GUI, which runs off screen here.
+build/$(1)/groute.odb: build/$(1)/groute.stamp
+	$$(call openroad_stage,$(1),groute,QT_QPA_PLATFORM=offscreen,-gui)
+
+build/$(1)/reports/groute_congestion.png: build/$(1)/groute.odb flow/scripts/congestion.py
+	$(PICTURE_PYTHON) flow/scripts/congestion.py --map build/$(1)/reports/groute_congestion.csv --png $$@ \
+	  --def build/$(1)/place.def --lef $(KIT_LEF)/fakeregfile_128x64.lef --macro fakeregfile_128x64 \
+	  $$(foreach block,$$(PICTURE_BLOCKS_$(1)),--lef build/$$(block)/$$(block).lef --macro $$(block))
+
+build/$(1)/route.stamp: build/$(1)/groute.odb FORCE
+	@$(STAMP) $$@ build/$(1)/groute.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/route.tcl \
+	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
+
+build/$(1)/route.odb: build/$(1)/route.stamp
+	$$(call openroad_stage,$(1),route)
+
+build/$(1)/final.stamp: build/$(1)/route.odb FORCE
+	@$(STAMP) $$@ build/$(1)/route.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
+	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
+
+build/$(1)/final.odb: build/$(1)/final.stamp
+	$$(call openroad_stage,$(1),final)
+
+build/$(1)/gds.stamp: build/$(1)/final.odb FORCE
+	@$(STAMP) $$@ build/$(1)/final.def flow/scripts/stream.py $$(BLOCK_GDS_$(1))
+
+build/$(1)/final.gds: build/$(1)/gds.stamp
+	@start=$$$$(date +%s); \
+	$(PICTURE_PYTHON) flow/scripts/stream.py --def build/$(1)/final.def --top $(1) --out $$@ \
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(KIT_LEF)/fakeregfile_128x64.lef $$(foreach block,$$(PICTURE_BLOCKS_$(1)),--lef build/$$(block)/$$(block).lef) \
+	  $(foreach gds,$(KIT_GDS),--gds $(gds)) $$(foreach gds,$$(BLOCK_GDS_$(1)),--gds $$(gds)) \
+	  --allow-empty fakeregfile_128x64 > build/$(1)/logs/stream.log 2>&1 || { tail -5 build/$(1)/logs/stream.log; exit 1; }; \
+	echo "gds $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/logs/times.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
 build/hhm_top/floorplan.stamp: $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef)
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place final
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+
+# SIGN-OFF
+# Every level to GDS, then signoff run on each level in hierarchy order and the project's own checks.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) checks/signoff.sh
 
 # CI: SKETCH_ROW THROUGH GLOBAL PLACEMENT
 .PHONY: ci-place-sketch_row

@@ -650,35 +650,60 @@ class Check:
 
     # SCAN CHAINS
     def source(self, net):
+        """First chain element behind a net, through buffers and lock-up latches, and the latches passed."""
         design = self.design
+        latches = []
         for _ in range(10000):
             driver = self.drivers.get(net)
             if driver is None:
-                return ("undriven", net)
+                return ("undriven", net), latches
             inst, pin = driver
             if inst is None:
-                return ("port", pin)
+                return ("port", pin), latches
             kind = design.kind(inst)
             if kind == "buffer":
                 inputs = [term[1] for name, term in design.terms[inst].items() if term[0] == "INPUT"]
                 if len(inputs) != 1:
-                    return ("logic", inst)
+                    return ("logic", inst), latches
                 net = inputs[0]
             elif kind == "latch":
                 net = design.terms[inst].get("D", (None, None))[1]
-                self.lockups.add(inst)
+                latches.append(inst)
             elif kind in ("flop", "scan flop", "asynchronous flop"):
-                return ("flop", inst)
+                return ("flop", inst), latches
             elif kind == "block":
-                return ("block", inst, pin)
+                return ("block", inst, pin), latches
             else:
-                return (kind, inst)
-        return ("loop", net)
+                return (kind, inst), latches
+        return ("loop", net), latches
+
+    def clock_port(self, net):
+        """Clock port behind a clock pin's net, through buffers and clock gates."""
+        design = self.design
+        for _ in range(1000):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst is None:
+                return pin
+            kind = design.kind(inst)
+            terms = design.terms[inst]
+            if kind == "clock gate" and "CLK" in terms:
+                net = terms["CLK"][1]
+            elif kind == "buffer" and len([term for term in terms.values() if term[0] == "INPUT"]) == 1:
+                net = [term[1] for term in terms.values() if term[0] == "INPUT"][0]
+            else:
+                return f"{plain(inst)} ({design.insts[inst]['master']})"
+        return None
+
+    def domain(self, inst):
+        net = self.design.terms[inst].get("CLK", (None, None))[1]
+        return self.clock_port(net) if net else None
 
     def scan(self):
         design = self.design
         self.drivers = {}
-        self.lockups = set()
         for inst, terms in design.terms.items():
             for pin, (io, net) in terms.items():
                 if io == "OUTPUT":
@@ -692,33 +717,48 @@ class Check:
         scan_flops = [name for name in flops if design.kind(name) == "scan flop"]
         scan_inputs = sorted((name for name in design.ports if re.fullmatch(r"scan_in\[\d+\]", name)),
                              key=lambda name: int(name[8:-1]))
+        scan_outputs = [name for name in design.ports if re.fullmatch(r"scan_out\[\d+\]", name)]
         if not scan_inputs:
             raise Unreadable("no scan_in ports")
         if flops and not scan_flops:
             return False, f"not yet stitched: 0 of {len(flops)} flops are scan flops", []
+        problems = []
+        if len(scan_outputs) != len(scan_inputs):
+            problems.append(f"{len(scan_inputs)} scan_in ports but {len(scan_outputs)} scan_out ports")
+
+        # Every flop is a scan flop, except those of the reset synchronisers, which have an asynchronous reset
+        plain_flops = [name for name in flops if design.kind(name) == "flop"]
+        if plain_flops:
+            problems.append(f"{len(plain_flops)} flops are not scan flops, for example {plain(plain_flops[0])}")
+        allowed = self.reset_synchroniser_flops()
+        for name in asynchronous:
+            if name not in allowed:
+                problems.append(f"{plain(name)} has an asynchronous reset but is no reset synchroniser stage")
 
         # Successor of each chain element, found backwards from every scan input pin
         successors = defaultdict(list)
-        problems = []
+        latches_before = {}
         for flop in scan_flops:
             net = design.terms[flop].get("SI", (None, None))[1]
-            element = ("flop", flop)
-            origin = self.source(net) if net else ("unconnected", flop)
-            successors[origin].append(element)
+            origin, latches = self.source(net) if net else (("unconnected", flop), [])
+            successors[origin].append(("flop", flop))
+            latches_before[flop] = latches
         for inst in self.partitions() if self.level == "hhm_top" else []:
             for pin, (io, net) in design.terms[inst].items():
                 if re.fullmatch(r"scan_in\[\d+\]", pin):
-                    successors[self.source(net)].append(("block in", inst, pin))
+                    successors[self.source(net)[0]].append(("block in", inst, pin))
         for name, port in design.ports.items():
             if re.fullmatch(r"scan_out\[\d+\]", name) and port["net"] != "-":
-                successors[self.source(port["net"])].append(("port out", name))
+                successors[self.source(port["net"])[0]].append(("port out", name))
         for origin, elements in successors.items():
             if len(elements) > 1 and origin[0] in ("flop", "port", "block"):
                 problems.append(f"{self.describe(origin)} feeds {len(elements)} scan inputs")
 
-        # Chains from each scan_in port
+        # Chains from each scan_in port, with a lock-up latch clocked by the domain left at each change
         chains = {}
         on_chain = set()
+        lockups = set()
+        crossings = 0
         own_chains = [chain for chain, inst, inner in TOP_CHAINS if inst is None] if self.level == "hhm_top" \
             else list(range(len(scan_inputs)))
         for chain in range(len(scan_inputs)):
@@ -740,16 +780,28 @@ class Check:
                 if step[0] == "block in":
                     path.append(f"{step[1]}/{step[2]}")
                     element = ("block", step[1], step[2].replace("scan_in", "scan_out"))
+                    last = None
                     continue
                 if step[1] in on_chain:
                     problems.append(f"chain {chain} loops at {plain(step[1])}")
                     break
+                latches = latches_before.get(step[1], [])
+                lockups.update(latches)
+                if last is not None and self.domain(last) != self.domain(step[1]):
+                    crossings += 1
+                    if not latches:
+                        problems.append(f"chain {chain} goes from {self.domain(last)} to {self.domain(step[1])} "
+                                        f"at {plain(step[1])} without a lock-up latch")
+                    elif any(self.domain(latch) != self.domain(last) for latch in latches):
+                        problems.append(f"lock-up latch {plain(latches[0])} is not clocked by {self.domain(last)}")
                 on_chain.add(step[1])
                 length += 1
                 last = step[1]
                 element = ("flop", step[1])
 
-        # Chain ends, balance and coverage
+        # Chain count, ends, balance and coverage
+        if len(chains) != len(scan_inputs):
+            problems.append(f"{len(chains)} chains run from scan_in to scan_out, {len(scan_inputs)} ports")
         if self.level == "hhm_top":
             for chain, inst, inner in TOP_CHAINS:
                 if inst and chain in chains and chains[chain][2] != [f"{inst}/scan_in[{inner}]"]:
@@ -767,8 +819,8 @@ class Check:
                 problems.append(f"chain {chain} ends on the synchroniser stage {plain(chains[chain][1])}")
         figure = (f"{len(chains)} of {len(scan_inputs)} chains traced, own chain lengths "
                   f"{', '.join(str(length) for length in lengths) or 'none'}, {len(on_chain)} of {len(flops)} flops "
-                  f"on chains, {len(asynchronous)} reset synchroniser flops left out, {len(self.lockups)} lock-up "
-                  f"latches, {len(first_stages)} synchroniser first stages")
+                  f"on chains, {len(asynchronous)} reset synchroniser flops left out, {crossings} domain changes "
+                  f"with {len(lockups)} lock-up latches, {len(first_stages)} synchroniser first stages")
         return not problems, figure, problems
 
     def describe(self, element):
@@ -776,15 +828,25 @@ class Check:
             return plain(element[1])
         return " ".join(plain(str(part)) for part in element)
 
-    def synchroniser_first_stages(self):
-        # First stages are found by name, from the synchroniser instances in this level's RTL.
-        instances = set()
+    def rtl_instances(self, module):
+        # Instances of a module in this level's RTL, found by name
         description = self.root / ("design.json" if self.level == "hhm_top" else f"designs/{self.level}.json")
         files = re.findall(r'"(rtl/[^"]+\.sv)"', description.read_text())
+        instances = set()
         for file in files:
             text = re.sub(r"//.*", "", (self.root / file).read_text())
-            instances.update(re.findall(r"(?<![\w.])synchroniser\s*(?:#\s*\([^;]*?\))?\s*(\w+)\s*\(", text))
+            instances.update(re.findall(rf"(?<![\w.]){module}\s*(?:#\s*\([^;]*?\))?\s*(\w+)\s*\(", text))
         instances.discard("module")
+        return instances
+
+    def reset_synchroniser_flops(self):
+        instances = self.rtl_instances("reset_synchroniser")
+        return {name for name in self.design.insts
+                if re.fullmatch(r"(\w+)\.stage\[\d+\](_reg)?", plain(name))
+                and plain(name).split(".")[0] in instances}
+
+    def synchroniser_first_stages(self):
+        instances = self.rtl_instances("synchroniser")
         found = set()
         for name in self.design.insts:
             parts = plain(name).split(".")

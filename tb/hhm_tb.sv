@@ -43,9 +43,9 @@ module hhm_tb;
   localparam int ERROR_LIMIT = 40;
 
   // PORTS
-  logic clk;
+  logic clk = 1'b0;     // no edge at time 0 from an unknown start
   logic rst_n;
-  logic pclk;
+  logic pclk = 1'b0;
   logic presetn;
   logic desc_valid;
   logic [335:0] desc_data;

@@ -19,8 +19,8 @@ module sketch_row_tb;
   localparam int ERROR_LIMIT = 20;
 
   // PORTS
-  logic         clk;
-  logic         rst_n;
+  logic         clk = 1'b0;       // no edge at time 0 from an unknown start
+  logic         rst_n = 1'b0;     // in reset from time 0, so the first edge already resets
   logic         op_valid;
   logic         op_query;
   logic [295:0] op_key;

@@ -19,3 +19,26 @@ set place_density 0.45
 
 # CHECKS
 set macro_orientations {fakeregfile_128x64 {R0 MY}}
+
+# CLOCK TREE AND ROUTING
+set cts_clock_ports {clk}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_cluster_size 10
+set cts_cluster_diameter 15       ;# um
+set cts_gate_sinks 16             ;# registers behind one clock gate
+set cts_gate_cell ICGx8DC_ASAP7_75t_L
+set cts_late_gates {}
+set cts_hold_margin 15            ;# ps, for the gap between placement and extracted parasitics
+set setup_margin 20               ;# ps, in every setup repair after the tree, for the same gap
+set repair_slew_margin 10         ;# %, below the slew and capacitance limits
+set signal_layers M2-M6
+set clock_layers M5-M6
+set routing_adjustment 0.25       ;# share of each layer's tracks held back from global route
+set groute_hold_margin 10         ;# ps
+set route_iterations 64
+# Each threshold voltage has its own implant layer, so each needs its own fillers.
+set filler_cells {}
+foreach tag $vt_tags {
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

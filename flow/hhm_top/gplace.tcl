@@ -1,10 +1,10 @@
 # WEST INPUT LOGIC
 # Global placement leaves the cycle-0 logic between desc_valid and the west registers (the key register's
 # multiplexer, the query insert decision, the op flags) in the south-east with the rest of the top's logic.
-# Before repair, the input register and the query key's read word go to the west end of the middle channel, and
-# the combinational cells that feed them follow. A cell that also feeds the south-east is copied, and the copy
-# takes the west loads, so that no path crosses the die twice. The copies are few simple gates and buffers
-# (desc_valid's buffer and the taken gate).
+# After global placement and before the chains are stitched, the input register and the query key's read word
+# go to the west end of the middle channel, and the combinational cells that feed them follow. A cell that also
+# feeds the south-east is copied, and the copy takes the west loads, so that no path crosses the die twice. The
+# copies are few simple gates and buffers (desc_valid's buffer and the taken gate).
 
 proc west_registers {} {
   set registers {}

@@ -5,11 +5,6 @@ load_stage gplace
 read_constraints
 set_wire_estimates
 set_dont_use $kit_dont_use
-
-# LEVEL PLACEMENT STEPS
-if {[file exists flow/$level/place.tcl]} {
-  source flow/$level/place.tcl
-}
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

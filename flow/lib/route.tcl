@@ -1,0 +1,518 @@
+# CLOCK GATES
+# A gate with hundreds of registers needs a deep tree of its own, so the tree builder clocks it far ahead of
+# the registers, and its enable loses that time. Such a gate is copied, one copy to each group of at most
+# max_sinks nearby registers, so that every copy can drive its registers without a tree.
+proc split_clock_gates {max_sinks} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] <= $max_sinks} {
+      continue
+    }
+    set groups [split_by_location $sinks $max_sinks]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set copy $inst
+        set net $gated
+      } else {
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
+        foreach name {CLK ENA SE} {
+          [$copy findITerm $name] connect [[$inst findITerm $name] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_part$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+          [lindex $sink 0] connect $net
+        }
+      }
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach sink $group {
+        set x_sum [expr {$x_sum + [lindex $sink 1]}]
+        set y_sum [expr {$y_sum + [lindex $sink 2]}]
+      }
+      $copy setLocation [expr {round($x_sum / [llength $group])}] [expr {round($y_sum / [llength $group])}]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    puts "[$inst getName]: [llength $sinks] registers over $index gates"
+  }
+}
+
+# Halves a list of {item x y} across its longer side until every part has at most size items.
+proc split_by_location {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# Every gate drives its registers without a tree of its own, so it is sized for about a cluster's load.
+proc resize_clock_gates {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no clock gate master $master_name"
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "Resized $count clock gates to $master_name"
+}
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, balanced apart from the registers, so their clock pins
+# are taken off the clock before the tree is built and hung on the register tree afterwards.
+proc macro_clock_pins {master names} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach name $names {
+      set net [[$inst findITerm $name] getNet]
+      if {$net ne "NULL"} {
+        lappend pins [list $inst $name [$net getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc disconnect_macro_clocks {pins} {
+  foreach pin $pins {
+    lassign $pin inst name net
+    [$inst findITerm $name] disconnect
+  }
+  puts "Disconnected [llength $pins] macro clock pins"
+}
+
+# Each macro gets a buffer of its own beside its clock pins, a copy of the nearest leaf buffer of the register
+# tree fed from the same net, so that its pins are clocked at the latency of the registers around it. A
+# macro pin is 25 fF, as much as fifty flops, which is why it is not simply added to a leaf net.
+proc hang_macro_clocks {pins} {
+  set block [ord::get_db_block]
+  set by_inst {}
+  foreach pin $pins {
+    lassign $pin inst name net
+    dict lappend by_inst [$inst getName] $name
+    dict set root_of [$inst getName] $net
+  }
+  set leaves_of {}
+  set count 0
+  dict for {inst_name names} $by_inst {
+    set inst [$block findInst $inst_name]
+    set root [dict get $root_of $inst_name]
+    if {![dict exists $leaves_of $root]} {
+      dict set leaves_of $root [ungated_leaf_buffers [$block findNet $root]]
+    }
+    set leaves [dict get $leaves_of $root]
+    if {![llength $leaves]} {
+      error "no leaf buffer of the register tree on $root for $inst_name"
+    }
+
+    # pin centre
+    set x 0
+    set y 0
+    foreach name $names {
+      lassign [[$inst findITerm $name] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [expr {$x / [llength $names]}]
+    set y [expr {$y / [llength $names]}]
+
+    set nearest ""
+    set best 1e18
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+
+    set buffer_name "clkbuf_macro_[incr count]"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $buffer_name]
+    set output [odb::dbNet_create $block "${buffer_name}_net"]
+    $output setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect [clock_buffer_input $nearest]
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    foreach name $names {
+      [$inst findITerm $name] connect $output
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %s beside %s, fed like %s (%.1f um away)" $inst_name $buffer_name [join $names ", "] \
+      [$nearest getName] [ord::dbu_to_microns [expr {round($best)}]]]
+  }
+}
+
+# CLOCK TREE WALK
+# The leaf buffers of a clock tree, reached from a net through buffers and inverters alone, so never below a
+# clock gate. A buffer counts as part of the tree only if it drives something: the tree builder hangs dummy
+# loads with open outputs on some nets.
+proc ungated_leaf_buffers {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach inst [tree_buffers_on $net] {
+      set output [clock_buffer_output $inst]
+      if {[llength [tree_buffers_on $output]]} {
+        lappend queue $output
+      } elseif {![string match INV* [[$inst getMaster] getName]]} {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+proc tree_buffers_on {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [clock_buffer_output $inst]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+proc clock_buffer_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# LEVELLING
+# A register should sit exactly one cell below a leaf net of the tree, a buffer or a clock gate. The tree
+# builder hangs a lone sink cluster straight on a branch net, so such sinks first get a leaf buffer of their
+# own. The registers on every leaf net then move behind a buffer of their own, while the clock gates stay on
+# the leaf net, so that gated registers no longer lag the others by the gate's delay.
+proc level_clock_sinks {root master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set branches 0
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set buffers [tree_buffers_on $net]
+    foreach inst $buffers {
+      lappend queue [clock_buffer_output $inst]
+    }
+    if {[llength $buffers] && [llength [clock_sinks_on $net 1]]} {
+      move_behind_buffer [clock_sinks_on $net 1] $net $master "clkbuf_branch_[incr branches]"
+    }
+  }
+
+  set levels 0
+  foreach leaf [ungated_leaf_buffers $root] {
+    set leaf_net [clock_buffer_output $leaf]
+    set registers [clock_sinks_on $leaf_net 0]
+    if {[llength $registers]} {
+      move_behind_buffer $registers $leaf_net $master "clkbuf_level_[incr levels]"
+    }
+  }
+  puts "Gave $branches lone sink groups a leaf buffer and $levels leaf nets' registers a buffer of their own"
+}
+
+# Input pins on a net that are not tree buffers or dummy loads; with gates 0, clock gates are left out too.
+proc clock_sinks_on {net gates} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] || [regexp {^(BUF|INV)} $name] || (!$gates && [string match ICG* $name])} {
+      continue
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc move_behind_buffer {iterms net master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    $iterm connect $output
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation [expr {round($x_sum / [llength $iterms])}] [expr {round($y_sum / [llength $iterms])}]
+  $buffer setPlacementStatus PLACED
+}
+
+# USEFUL SKEW
+# Each gate whose name matches is fed through a chain of buffers, so that it and its registers are clocked
+# later than the rest of the tree.
+proc delay_clock_gates {pattern master_name stages} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set name "clkbuf_late_[incr count]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $output
+        }
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    $clock_pin connect $net
+  }
+  puts "Inserted $count clock buffers ahead of the gates $pattern"
+}
+
+# REPORTS
+# The global router's usage table and total overflow. A log without the table fails, since the overflow then
+# is not known.
+proc write_congestion_report {log file_name} {
+  set lines [split $log "\n"]
+  set start [lsearch -regexp $lines {Final congestion report}]
+  set end [lsearch -regexp $lines {Total wirelength}]
+  if {$start < 0 || $end < $start} {
+    error "no congestion table in the global router's log"
+  }
+  set table [lrange $lines $start $end]
+  set total [lsearch -inline -regexp $table {^Total\s}]
+  if {![regexp {(\d+)\s*$} $total -> overflow]} {
+    error "no total overflow in the global router's table"
+  }
+  set file [open $file_name w]
+  puts $file [join $table "\n"]
+  puts $file "overflow $overflow"
+  close $file
+  puts "Global route overflow $overflow"
+  return $overflow
+}
+
+# Usage of every global route cell, from the router's congestion map, for the picture in the reports. The
+# map is filled only in a session with the GUI (openroad -gui, off screen).
+proc dump_congestion_map {file_name} {
+  if {![gui::enabled]} {
+    error "the congestion map needs a session with the GUI"
+  }
+  gui::dump_heatmap Routing $file_name
+  if {![file exists $file_name] || [file size $file_name] == 0} {
+    error "no congestion map written to $file_name"
+  }
+}
+
+# Counts the detailed router's markers by type and layer. A report that cannot be read counts as failed.
+proc report_route_violations {drc_file summary_file} {
+  if {![file exists $drc_file]} {
+    error "no router report $drc_file"
+  }
+  set file [open $drc_file]
+  set text [read $file]
+  close $file
+  set counts {}
+  set total 0
+  set type ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      continue
+    }
+    if {[regexp {^\s*bbox\s*=.*on Layer\s+(\S+)} $line -> layer]} {
+      if {$type eq ""} {
+        error "marker without a type in $drc_file: $line"
+      }
+      dict incr counts "$type on $layer"
+      incr total
+      set type ""
+    }
+  }
+  set file [open $summary_file w]
+  puts $file "violations $total"
+  dict for {kind number} $counts {
+    puts $file [format "%6d  %s" $number $kind]
+  }
+  close $file
+  puts [exec cat $summary_file]
+  return $total
+}
+
+# BLOCK CLOCK PINS
+# A hardened block clocks its registers through a tree of its own, whose mean latency its abstract stage wrote
+# down. Its clock pin therefore needs the top's mean register latency less that, which is early. The block pins
+# get a buffered net of their own from the clock port, and then whichever side is early, the top's tree or a
+# block pin, is delayed one buffer at a time until both are within half a buffer of the later one.
+proc feed_block_clocks {pins port master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set root [[$block findBTerm $port] getNet]
+  set iterms [lmap pin $pins {[lindex $pin 0] findITerm [lindex $pin 1]}]
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  set feed [insert_clock_buffer $iterms $root $master clkbuf_blocks $x $y]
+  repair_clock_nets
+  return $feed
+}
+
+# Puts a buffer between a net and some of its loads, at the given place, and returns the buffer.
+proc insert_clock_buffer {iterms net master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Mean latency of the top's own registers, the blocks left out, in ps at the slow corner.
+proc top_register_latency {block_masters} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $block_masters} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / max($count, 1)}]
+}
+
+# Arrival of each block's registers in ps at the slow corner: its clock pin's arrival and its own mean latency.
+proc block_register_latencies {pins} {
+  global build
+  set latencies {}
+  foreach pin $pins {
+    lassign $pin inst name
+    set master [[$inst getMaster] getName]
+    set file [open build/$master/${master}_slow.latency]
+    set own [string trim [read $file]]
+    close $file
+    set arrival [get_property [get_pins "[$inst getName]/$name"] arrival_max_rise]
+    dict set latencies [$inst getName] [expr {$arrival + $own}]
+  }
+  return $latencies
+}
+
+# Each round delays the top's tree at its root, or a block at its clock pin, by one buffer (about step ps)
+# wherever that side is early by more than half a buffer.
+proc balance_block_clocks {pins port block_masters master_name step} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set root [[$block findBTerm $port] getNet]
+  lassign [[$block findBTerm $port] getFirstPinLocation] found port_x port_y
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set top [top_register_latency $block_masters]
+    set blocks [block_register_latencies $pins]
+    set target [tcl::mathfunc::max $top {*}[dict values $blocks]]
+    set line [format "Clock balance %d: top %.1f ps" $round $top]
+    dict for {name latency} $blocks {
+      append line [format ", %s %.1f ps" $name $latency]
+    }
+    puts $line
+
+    set moved 0
+    if {$top < $target - $step / 2} {
+      set loads {}
+      foreach iterm [$root getITerms] {
+        if {[[$iterm getInst] getName] ne "clkbuf_blocks"} {
+          lappend loads $iterm
+        }
+      }
+      insert_clock_buffer $loads $root $master "clkbuf_top_delay_$round" $port_x $port_y
+      set moved 1
+    }
+    foreach pin $pins {
+      lassign $pin inst name
+      if {[dict get $blocks [$inst getName]] < $target - $step / 2} {
+        set iterm [$inst findITerm $name]
+        lassign [$iterm getAvgXY] found x y
+        insert_clock_buffer [list $iterm] [$iterm getNet] $master "clkbuf_[$inst getName]_delay_$round" $x $y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      return
+    }
+  }
+  error "the block clocks did not balance in 20 rounds"
+}

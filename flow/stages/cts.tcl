@@ -1,0 +1,75 @@
+source flow/lib/common.tcl
+source flow/lib/route.tcl
+
+read_views
+load_stage place
+read_constraints
+set_wire_estimates
+set_dont_use $kit_dont_use
+
+# CLOCK GATES
+split_clock_gates $cts_gate_sinks
+resize_clock_gates $cts_gate_cell
+
+# TEST ENABLES
+# The SDC holds scan_en and test_mode at 0, and repair skips the constant nets behind them, although they
+# reach every clock gate. They are freed for one electrical repair, and the SDC is then read again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+read_constraints
+detailed_placement
+
+# CLOCK TREE
+# The tree is built on the clock ports' nets alone, so the gates drive their registers directly. Without
+# insertion delays the gates and the registers are sinks of one tree, not of two trees balanced apart, and the
+# registers on each leaf net then get a buffer of their own to match the gate delay of the gated ones.
+set sram_clocks [macro_clock_pins $sram_master {rclk wclk}]
+set block_clocks {}
+foreach master $block_masters {
+  lappend block_clocks {*}[macro_clock_pins $master {clk}]
+}
+disconnect_macro_clocks [concat $sram_clocks $block_clocks]
+set root_nets [lmap port $cts_clock_ports {[[ord::get_db_block] findBTerm $port] getNet}]
+clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -no_insertion_delay -repair_clock_nets
+foreach net $root_nets {
+  level_clock_sinks $net $cts_root_buffer
+}
+hang_macro_clocks $sram_clocks
+foreach {pattern stages} $cts_late_gates {
+  delay_clock_gates $pattern $cts_root_buffer $stages
+}
+
+# BLOCK CLOCK PINS
+if {[llength $block_clocks]} {
+  feed_block_clocks $block_clocks clk $cts_root_buffer
+  balance_block_clocks $block_clocks clk $block_masters $cts_root_buffer $cts_balance_step
+}
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The port budgets count from the mean clock arrival at the registers, so the SDC is read again once the
+# tree is built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_latency -digits 1 >> $reports/cts_skew.txt
+report_stage_timing cts_built
+
+# SETUP AND HOLD REPAIR
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 20
+detailed_placement
+estimate_parasitics -placement
+
+# CHECKS
+check_placement -verbose
+report_stage_timing cts
+report_clock_skew -digits 1 >> $reports/cts_skew.txt
+report_vt_split cts
+report_design_area
+
+save_stage cts

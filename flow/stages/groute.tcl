@@ -1,0 +1,51 @@
+source flow/lib/common.tcl
+source flow/lib/route.tcl
+
+read_views
+load_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_wire_estimates
+set_dont_use $kit_dont_use
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+utl::teeStringBegin
+global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt -verbose
+set log [utl::teeStringEnd]
+write_congestion_report $log $reports/groute_congestion_first.txt
+estimate_parasitics -global_routing
+report_stage_timing groute_first
+
+# REPAIR ON ROUTED PARASITICS
+# The router follows each repair incrementally, so that timing is repaired on the routes that stay.
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -verbose
+set log [utl::teeStringEnd]
+write_congestion_report $log $reports/groute_congestion.txt
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas -iterations 5
+check_antennas -report_file $reports/groute_antennas.txt
+
+# CHECKS
+check_placement -verbose
+report_stage_timing groute
+report_clock_skew -digits 1 > $reports/groute_skew.txt
+report_vt_split groute
+report_design_area
+dump_congestion_map $reports/groute_congestion.csv
+
+save_stage groute
