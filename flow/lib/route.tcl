@@ -185,6 +185,9 @@ proc ungated_leaf_buffers {net} {
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach inst [tree_buffers_on $net] {
       set output [clock_buffer_output $inst]
       if {[llength [tree_buffers_on $output]]} {
@@ -244,12 +247,15 @@ proc level_clock_sinks {root master_name} {
   set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
     set buffers [tree_buffers_on $net]
     foreach inst $buffers {
       lappend queue [clock_buffer_output $inst]
     }
     if {[llength $buffers] && [llength [clock_sinks_on $net 1]]} {
-      move_behind_buffer [clock_sinks_on $net 1] $net $master "clkbuf_branch_[incr branches]"
+      move_behind_buffer [clock_sinks_on $net 1] $net $master "clkbuf_branch_[$root getName]_[incr branches]"
     }
   }
 
@@ -258,7 +264,7 @@ proc level_clock_sinks {root master_name} {
     set leaf_net [clock_buffer_output $leaf]
     set registers [clock_sinks_on $leaf_net 0]
     if {[llength $registers]} {
-      move_behind_buffer $registers $leaf_net $master "clkbuf_level_[incr levels]"
+      move_behind_buffer $registers $leaf_net $master "clkbuf_level_[$root getName]_[incr levels]"
     }
   }
   puts "Gave $branches lone sink groups a leaf buffer and $levels leaf nets' registers a buffer of their own"
@@ -316,7 +322,8 @@ proc delay_clock_gates {pattern master_name stages} {
     set net [$clock_pin getNet]
     lassign [$inst getLocation] x y
     for {set stage 1} {$stage <= $stages} {incr stage} {
-      set name "clkbuf_late_[incr count]"
+      incr count
+      set name "[$inst getName]_late$stage"
       set buffer [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block "${name}_net"]
       $output setSigType CLOCK
@@ -473,7 +480,8 @@ proc block_register_latencies {pins} {
 }
 
 # Each round delays the top's tree at its root, or a block at its clock pin, by one buffer (about step ps)
-# wherever that side is early by more than half a buffer.
+# wherever that side is early by more than one buffer. A threshold of half a buffer made the rounds chase each
+# other, because one buffer at the root delays the blocks fed beside it as well.
 proc balance_block_clocks {pins port block_masters master_name step} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -491,7 +499,7 @@ proc balance_block_clocks {pins port block_masters master_name step} {
     puts $line
 
     set moved 0
-    if {$top < $target - $step / 2} {
+    if {$top < $target - $step} {
       set loads {}
       foreach iterm [$root getITerms] {
         if {[[$iterm getInst] getName] ne "clkbuf_blocks"} {
@@ -503,7 +511,7 @@ proc balance_block_clocks {pins port block_masters master_name step} {
     }
     foreach pin $pins {
       lassign $pin inst name
-      if {[dict get $blocks [$inst getName]] < $target - $step / 2} {
+      if {[dict get $blocks [$inst getName]] < $target - $step} {
         set iterm [$inst findITerm $name]
         lassign [$iterm getAvgXY] found x y
         insert_clock_buffer [list $iterm] [$iterm getNet] $master "clkbuf_[$inst getName]_delay_$round" $x $y
