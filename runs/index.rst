@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run that decided something, in order. Timing is the SS corner after detailed placement with placement
-parasitics and ideal clocks (hold at FF, not yet repaired). Overflow and DRC count need global and detailed
-routing, which no run has reached yet. Area is the die.
+Every run that decided something, in order. Timing is setup at the SS corner and hold at FF, after detailed
+placement with placement parasitics and ideal clocks (hold not yet repaired), or from sign-off's extracted
+parasitics where the stage says so. Overflow is global routing's, DRC the sign-off deck's count. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +88,36 @@ routing, which no run has reached yet. Area is the die.
      - not routed
      - not routed
      - 102,876
+   * - row with scan, routed (sign-off)
+     - ``748d276``
+     - ``sketch_row``
+     - final, sign-off
+     - -19.4
+     - -197
+     - +5.8
+     - 0
+     - 2 (V1.S.2)
+     - 14,883
+   * - cache with scan, routed (sign-off)
+     - ``748d276``
+     - ``flow_cache``
+     - final, sign-off
+     - -9.4
+     - -25
+     - +8.5
+     - 0
+     - 0
+     - 10,472
+   * - top with scan on the routed row's views
+     - ``b08ea90``
+     - ``hhm_top``
+     - detailed placement
+     - -1.0
+     - -1.0
+     - -1.2
+     - not routed
+     - not routed
+     - 100,926
 
 Records:
 
@@ -95,3 +125,4 @@ Records:
 * ``2026-12-21-partition-placement.rst``: both partitions through detailed placement
 * ``2026-12-21-top-placement.rst``: the top through detailed placement
 * ``2026-12-21-mutants.rst``: mutant draws and the tests they called for
+* ``2026-12-21-first-full-pass.rst``: scan, clock trees, routing, GDS and the whole sign-off runs

@@ -36,5 +36,6 @@ if {[file exists flow/$level/gplace.tcl]} {
 # SCAN CHAINS
 scan_stitch_chains
 scan_buffer_enables
+global_connect
 
 save_stage gplace

@@ -1,0 +1,104 @@
+First full pass
+===============
+
+Every level from the scan netlist to GDS, then ``signoff run`` whole on each partition, at 4 threads a run. The
+RTL is that of ``b45ee7a`` (the cache's drain fix), the flow that of ``748d276`` and ``b08ea90``. The partitions
+were built first, the top from their routed abstracts. The top's first run read an abstract of the cache written
+from its global route, while the cache was still in detailed routing; it was placed again once the routed views
+existed.
+
+Scan
+----
+
+Every flop except the two stages of each reset synchroniser is an SDFH, swapped in before global placement and
+stitched by location after it (``build/LEVEL/reports/scan_chains.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths
+     - lock-up latches
+   * - ``sketch_row``
+     - 2
+     - 1,041 and 1,041
+     - none (one clock)
+   * - ``flow_cache``
+     - 2
+     - 1,424 and 1,423
+     - none
+   * - ``hhm_top``
+     - 2 own, 10 through the partitions
+     - 1,773 and 1,773
+     - 2 (chain 11 enters and leaves the APB domain)
+
+The shift simulation (``make check-scan-shift``) passes both chains of each partition on their placed netlists.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``sketch_row`` SS setup / FF hold (ps)
+     - ``flow_cache`` SS setup / FF hold (ps)
+   * - placement with scan
+     - +17.9 / -1.9 (ideal clocks)
+     - +59.7 / -12.0 (ideal clocks)
+   * - clock tree and repair
+     - -14.2 / +14.3
+     - +38.2 / +13.2
+   * - global route
+     - -11.7 / +9.4
+     - +1.4 / +11.0
+   * - final, extracted
+     - -11.8 / +5.8
+     - -9.4 / +8.5
+
+Global routing had no overflow on either partition (M2 to M6 signals, 29.9% and 40.2% of the resources used).
+``sketch_row_groute_congestion.png`` beside this record shows the row's map: the band between the strips, where
+the update unit and the read multiplexers sit, runs hottest. Detailed routing ended with no violation in the
+router's report after 57 minutes (row) and 67 minutes (cache) with four threads on a loaded machine.
+
+Sign-off of the partitions
+--------------------------
+
+Both whole runs ended in ``SIGNOFF FAIL``, most of it from rows of ``signoff/pending`` that nothing fails under any
+more, which have been removed. What remains open is listed there with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``sketch_row``
+     - ``flow_cache``
+   * - slack
+     - -19.4 ps at SS, 42 endpoints (``op_key`` pins to the hash's second stage)
+     - -9.4 ps at SS, 5 endpoints
+   * - clocks
+     - port skew 58.6 ps (at most 47.2 ps)
+     - passes
+   * - electrical
+     - slews up to 444 ps on the split clock gates' SE pins
+     - slews up to 399 ps on clock-gate SE pins
+   * - drc
+     - 2 of V1.S.2 (V1 corner spacing)
+     - passes
+   * - rtl
+     - passes
+     - 62 registers of the epoch delay line differ over random cycles, not analysed yet
+   * - gatesim
+     - failed at reset cycle 1 until the benches started ``clk`` at a known value, then passes
+     - passes
+   * - record
+     - no ``runs/signoff.csv`` row yet
+     - no ``runs/signoff.csv`` row yet
+
+Power at the workload (TT): 152.6 mW for a row (141.4 mW of it the 16 SRAMs at their stated figure), 86.4 mW for
+the cache. Static IR drop from sign-off's own analysis: 0.62% in the row and 0.34% in the cache, under the 1%
+share. Mean insertion delay at the registers, as sign-off reports it: 226 ps (row) and 204 ps (cache).
+
+Not run yet: the flat timing and flat clock-tree checks (they need the top's sign-off run), the sign-off of the
+top, and an ECO round on the routed partitions for the slack, skew and slew misses.
