@@ -63,25 +63,29 @@ Plan review
      - Channels along the west, north and south edges as well. Only the op and lookup bus (316 nets) uses the middle
        channel, the rows' count, epoch and configuration pins go on their outer edges, and the query key sits beside
        the west input register.
-     - not yet covered. The top global route will cover it, with the congestion map in its run record
+     - open. The top's first global route did not converge (first full pass, section "Top"); the west input
+       cluster at the mouth of the middle channel is the first suspect
    * - 7
      - The 337 descriptor pins do not fit the 12 um channel mouth on the west edge, which offers 250 M4 tracks.
      - high
      - A west channel along the whole edge, with the pins spread over about 190 um on M4 and M6.
-     - not yet covered. The pin sides of the top's floorplan check and the top global route will cover it
+     - partly covered. The top's floorplan check holds the pin sides; the top's first global route did not converge
+       (first full pass, section "Top")
    * - 8
      - At a mean cell area of 0.15 um2 the partitions need a top wider than the 400 um first planned, so the plan
        had no area margin.
      - medium
      - The die is sized from the partitions after the first synthesis (about 430 x 215 um). Starting utilization is
        defined as standard cells with taps plus macros over the core area.
-     - floorplan check, utilization item of the sketch row. The top's die size is not yet covered
+     - own target checks: utilization of both partitions (52.0%, 54.0%), the top's aspect (2:1) and channels (at
+       most 11.54 um) on the 449.28 x 224.64 um outline
    * - 9
      - With 216 mW of SRAM over the die and bump feeding, the top's drop comes to about 2.2%, over a 2% share.
      - medium
      - The top is fed at its M9 straps, where the chip grid joins the block. The split stays 1% in each partition and
        2% at the top, checked by an IR run at placement on each level.
-     - not yet covered. IR at placement on each level and the sign-off IR will cover it
+     - partly covered. Sign-off's IR drop is 0.62% in the row and 0.34% in the cache (first full pass); the top has no
+       sign-off run yet
    * - 10
      - Under one descriptor per cycle a query never finds an idle cycle, and a read that holds ``apb_pready`` low
        hangs the bus.

@@ -102,3 +102,29 @@ share. Mean insertion delay at the registers, as sign-off reports it: 226 ps (ro
 
 Not run yet: the flat timing and flat clock-tree checks (they need the top's sign-off run), the sign-off of the
 top, and an ECO round on the routed partitions for the slack, skew and slew misses.
+
+Top
+---
+
+The top was synthesised again with scan and placed on the new outline (449.28 x 224.64 um, channels of 11.52 um)
+with the routed row's views and, in its first run, a cache view from the cache's global route. After detailed
+placement it stood at -1.0 ps (SS), the placement goal met with scan, the new outline and the routed views::
+
+   slow   setup wns     -1.0 ps  tns       -1.0 ps  hold wns     11.5 ps
+   fast   setup wns    210.8 ps  tns        0.0 ps  hold wns     -1.2 ps
+
+After the clock tree it fell to -239.5 ps (TNS -4.67 ns), for three reasons read from the paths:
+
+* The partitions' scan ports: ``u_row0`` to ``scan_out[1]`` (-239.5 ps) and ``scan_in[0..1]`` into ``u_row0``. The
+  rows' scan pins are on their north edges and the top's scan ports on the south edge, so each path crosses the die
+  in one cycle against the 40% port budget of the functional mode.
+* The query key's local reset register drives 296 key words and ten clock gates along the west channel (-120 ps).
+* The tree itself: the partitions' clock pins balance at 431 to 441 ps with the top's registers, but the west
+  input cluster is clocked up to 686 ps and the query key's read word at 338 ps, 364 ps of setup skew, so the
+  tree does not yet reach the west channel early enough.
+
+Global routing of the top did not converge: FastRoute was still in its extra iterations against overflow after
+35 minutes, and a probe with five iterations a round kept repeating them, so the run was stopped there and the top
+has no detailed route, GDS or sign-off run in this pass. Review findings 6 and 7 (channel and west mouth capacity)
+stay open on this evidence; the west input cluster at the mouth of the middle channel is the first suspect, since
+it now holds about 2,100 cells and 375 registers within 17 um of the mouth.

@@ -12,9 +12,10 @@ The block has three levels: four hardened `sketch_row` partitions (16 two-port 1
 
 ![Placed top level](runs/hhm_top_place.png)
 
-The design is **not signed off**. Every level has been taken from the scan netlist through clock trees and routing
-to GDS once, and both partitions have had a whole `signoff run`; that first pass left the misses listed under "Open
-items" and in `signoff/pending`, which are the closure work.
+The design is **not signed off**. Both partitions have been taken from the scan netlist through clock trees and
+routing to GDS and have had a whole `signoff run`. The top has been placed with scan on the routed partitions' views
+and has its clock tree, but its global route did not converge in this first pass, so it has no GDS or sign-off run
+yet. The misses are listed under "Open items" and in `signoff/pending`, and they are the closure work.
 
 ## Targets and measured results
 
@@ -43,7 +44,7 @@ estimates.
 | routing | no overflow, no router violation | 0 and 0 in both partitions | runs/2026-12-21-first-full-pass.rst |
 | DRC | none | row 2 (V1.S.2), cache 0 | runs/2026-12-21-first-full-pass.rst |
 | IR drop | 1% in each partition, 2% at the top | row 0.62%, cache 0.34% | runs/2026-12-21-first-full-pass.rst |
-| clock insertion and skew | 590 ps, 100 ps, flat through both levels | not measured flat yet | |
+| clock insertion and skew | 590 ps, 100 ps, flat through both levels | not measured flat; the top's own tree reaches 686 ps with 364 ps of skew after the clock tree stage (open) | runs/2026-12-21-first-full-pass.rst |
 
 ## Using the repository
 
@@ -103,7 +104,11 @@ Each stands in `signoff/pending` with its figure, and the run records give the c
   is the next step.
 * Two V1.S.2 spacing markers in the row's layout; the cache's 62 registers of the epoch delay line that sign-off's
   RTL check finds different over random cycles, not analysed yet.
-* The top: see its section in `runs/2026-12-21-first-full-pass.rst`.
+* The top: -239.5 ps at SS after its clock tree (the partitions' scan ports cross the die against the functional
+  port budget, the query key's local reset fans out along the west channel, and the tree clocks the west input
+  cluster up to 686 ps, 364 ps of skew), and its global route did not converge. Review findings 6 and 7 stay open
+  on that evidence. Detailed routing, GDS, the top's sign-off run, flat timing and the flat clock-tree check have
+  not run at the top.
 * No `runs/signoff.csv` row has been recorded from a whole run yet.
 * The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
   epoch advance (the status register shows it), and an eviction chain that reaches eight moves loses its last entry
