@@ -123,8 +123,22 @@ After the clock tree it fell to -239.5 ps (TNS -4.67 ns), for three reasons read
   input cluster is clocked up to 686 ps and the query key's read word at 338 ps, 364 ps of setup skew, so the
   tree does not yet reach the west channel early enough.
 
-Global routing of the top did not converge: FastRoute was still in its extra iterations against overflow after
-35 minutes, and a probe with five iterations a round kept repeating them, so the run was stopped there and the top
-has no detailed route, GDS or sign-off run in this pass. Review findings 6 and 7 (channel and west mouth capacity)
-stay open on this evidence; the west input cluster at the mouth of the middle channel is the first suspect, since
-it now holds about 2,100 cells and 375 registers within 17 um of the mouth.
+Global routing of the top did not converge. The stage's router (100 congestion iterations) was still working against
+overflow after 35 minutes and was stopped. A probe on the same clock-tree database with five iterations a round and
+congestion allowed finished in 15 minutes with a total overflow of 214,953::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        901535   466461     51.74%          12 /  2 / 108766
+   M3       1131431   410153     36.25%           1 /  9 / 74549
+   M4        858722   303447     35.34%           6 /  1 / 13159
+   M5        822724   116785     14.19%           1 /  6 / 9685
+   M6        527988   115389     21.85%           5 /  1 / 7046
+   M7        537243    24090      4.48%           1 /  6 / 1748
+
+Of the 20,000 congested cells that its report lists, the most overflow lies at the west channel's mouth (x under
+50 um, y 75 to 150 um), where the west input cluster now holds about 2,100 cells and 375 registers within 17 um of
+the middle channel, and along the middle channel and the outer channels beside ``u_row1`` and ``u_row3`` (x 200
+to 350 um), where the horizontal buses to the east rows and the cache have only M2, M4 and M6. So the top has no
+detailed route, GDS or sign-off run in this pass, and review findings 6 and 7 stay open on this evidence. The next
+pass spreads the west cluster along the west channel, places each partition's scan ports beside its own pins, and
+raises the top's own clock tree at the west channel before global routing is tried again.

@@ -118,6 +118,16 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - not routed
      - not routed
      - 100,926
+   * - top after its clock tree, global route probe
+     - ``b08ea90``
+     - ``hhm_top``
+     - clock tree, global route (5 iterations)
+     - -239.5
+     - -4,674
+     - +13.9
+     - 214,953
+     - not routed
+     - 100,926
 
 Records:
 

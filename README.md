@@ -106,8 +106,9 @@ Each stands in `signoff/pending` with its figure, and the run records give the c
   RTL check finds different over random cycles, not analysed yet.
 * The top: -239.5 ps at SS after its clock tree (the partitions' scan ports cross the die against the functional
   port budget, the query key's local reset fans out along the west channel, and the tree clocks the west input
-  cluster up to 686 ps, 364 ps of skew), and its global route did not converge. Review findings 6 and 7 stay open
-  on that evidence. Detailed routing, GDS, the top's sign-off run, flat timing and the flat clock-tree check have
+  cluster up to 686 ps, 364 ps of skew), and its global route did not converge (a total overflow of 214,953 in a
+  five-iteration probe, mostly on M2 and M3 at the west channel's mouth and along the middle channel). Review
+  findings 6 and 7 stay open on that evidence. Detailed routing, GDS, the top's sign-off run, flat timing and the flat clock-tree check have
   not run at the top.
 * No `runs/signoff.csv` row has been recorded from a whole run yet.
 * The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
