@@ -56,3 +56,32 @@ previous-epoch half, which reads as zero until the half-value aging of the ECO m
 the sweep time. Four more (scrubber flags of single banks) can be seen, but need current-epoch counters placed in
 exact epochs ahead of that bank's scrubber, which no run does yet, and one is not analysed. The cache's survivors
 rename digests, cost only capacity or drain time, or need a refresh at the exact cycle of an epoch turn.
+
+Partition benches
+-----------------
+
+Each partition now has a bench of its own, driven at its pins from a cycle model of the partition, so that
+survivors hidden behind the top's ports can be seen. The cache bench found the stash bug fixed in ``b45ee7a`` (a
+drain pick whose entry dies at the epoch turn), and its new phases catch the six survivors of that draw (every hash
+value bit, a promotion landing on its own drain edge, the refreshed copy in each stash slot, each slot dying in a
+full stash, a slot cleared at the turn edge after a drain read, dead entries current again four advances later).
+Draws of ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` in the clean-clone CI run of ``c90ddd6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - through the top bench
+     - own bench
+   * - ``sketch_row``
+     - 16 of 30, 16 of 20
+     - 28 of 30, 19 of 20 (pass)
+   * - ``flow_cache``
+     - 23 of 30, 17 of 20
+     - 30 of 30, 17 of 20 (pass)
+   * - ``hhm_top``
+     - 26 of 30, 17 of 20 (pass)
+     -
+
+The row's two survivors are equivalent or cannot be seen: one inverts a bank bit of every op's hash alike over 16
+identical banks, and one changes an index bit above the 512-bit readback vector.
