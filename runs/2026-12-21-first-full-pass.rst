@@ -92,9 +92,13 @@ more, which have been removed. What remains open is listed there with its figure
    * - gatesim
      - failed at reset cycle 1 until the benches started ``clk`` at a known value, then passes
      - passes
-   * - record
-     - no ``runs/signoff.csv`` row yet
-     - no ``runs/signoff.csv`` row yet
+
+A second whole run of each, after the stale rows left ``signoff/pending`` and the benches' clock start was fixed,
+wrote the figures to ``runs/signoff.csv`` with ``--record``. Every check of both partitions then passes, or is open
+with its row, apart from the record check, which fails only on its own pending row in that run (removed since)::
+
+   SIGNOFF FAIL sketch_row (not signed off): 23 passed; failed: record; open: drc, slack, clocks, electrical
+   SIGNOFF FAIL flow_cache (not signed off): 24 passed; failed: record; open: rtl, slack, electrical
 
 Power at the workload (TT): 152.6 mW for a row (141.4 mW of it the 16 SRAMs at their stated figure), 86.4 mW for
 the cache. Static IR drop from sign-off's own analysis: 0.62% in the row and 0.34% in the cache, under the 1%

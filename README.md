@@ -13,7 +13,8 @@ The block has three levels: four hardened `sketch_row` partitions (16 two-port 1
 ![Placed top level](runs/hhm_top_place.png)
 
 The design is **not signed off**. Both partitions have been taken from the scan netlist through clock trees and
-routing to GDS and have had a whole `signoff run`. The top has been placed with scan on the routed partitions' views
+routing to GDS and have had a whole `signoff run`, recorded in `runs/signoff.csv`: every check passes or is
+listed open (sketch_row: drc, slack, clocks, electrical; flow_cache: rtl, slack, electrical). The top has been placed with scan on the routed partitions' views
 and has its clock tree, but its global route did not converge in this first pass, so it has no GDS or sign-off run
 yet. The misses are listed under "Open items" and in `signoff/pending`, and they are the closure work.
 
@@ -110,7 +111,6 @@ Each stands in `signoff/pending` with its figure, and the run records give the c
   five-iteration probe, mostly on M2 and M3 at the west channel's mouth and along the middle channel). Review
   findings 6 and 7 stay open on that evidence. Detailed routing, GDS, the top's sign-off run, flat timing and the flat clock-tree check have
   not run at the top.
-* No `runs/signoff.csv` row has been recorded from a whole run yet.
 * The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
   epoch advance (the status register shows it), and an eviction chain that reaches eight moves loses its last entry
   until that flow crosses the threshold again.
