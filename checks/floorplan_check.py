@@ -381,7 +381,10 @@ class Check:
             ("desc_", [r"desc_.*"], "west"),
             ("mir_", [r"mir_.*"], "east"),
             ("apb_", [r"apb_.*"], "south"),
-            ("scan_/test_mode", [r"scan_.*", r"test_mode"], "south"),
+            # Each partition's scan ports stand beside its scan pins: the north rows' chains (0 to 3) on the north
+            # edge, the rest with scan_en and test_mode on the south edge.
+            ("north rows' scan_", [r"scan_(in|out)\[[0-3]\]"], "north"),
+            ("scan_/test_mode", [r"scan_(in|out)\[([4-9]|1[01])\]", r"scan_en", r"test_mode"], "south"),
             ("clk/rst_n/pclk/presetn", [re.escape(name) for name in CLOCK_AND_RESET_PORTS], "south"),
         ]
 
@@ -640,8 +643,17 @@ class Check:
                     continue
                 text = re.sub(r"\$\{?(\w+)\}?", lambda m: self.design.settings.get(m.group(1), m.group(0)),
                               match.group(1).strip("{}\""))
-                bounds = text.split("-")
                 place = f"{path.relative_to(self.root)}:{number}"
+                # The global route stage may reach a guard layer above the level's own range, given no capacity
+                # there (route_guard_layer), so that the router keeps the top layer open over the blocks.
+                if "$route_guard_layer" in code:
+                    if not self.design.settings.get("route_guard_layer"):
+                        continue
+                    if re.search(r"set_global_routing_layer_adjustment\s+\$route_guard_layer\s+1\.0", path.read_text()):
+                        continue
+                    found.append((place, "guard", "a guard layer without zero capacity"))
+                    continue
+                bounds = text.split("-")
                 if len(bounds) != 2 or "$" in text:
                     found.append((place, text, "unresolved"))
                 else:

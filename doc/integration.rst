@@ -166,8 +166,9 @@ Views
 The hand-off holds, for the base design and for the aging ECO:
 
 * GDS of the top with the partitions in place
-* LEF abstract of the top, with the descriptor and mirror pins on M4 and M6 on the west and east edges, and the APB,
-  scan, clock and reset pins on M5 on the south edge
+* LEF abstract of the top, with the descriptor and mirror pins on M4 and M6 on the west and east edges, the APB,
+  clock and reset pins, ``scan_en``, ``test_mode`` and chains 4 to 11 on M5 on the south edge, and chains 0 to 3
+  (those of ``u_row0`` and ``u_row1``) on M5 on the north edge
 * Liberty timing models of the top at the slow, typical and fast corners
 * Verilog netlist of every level
 * SPEF of every level

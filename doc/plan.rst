@@ -608,7 +608,11 @@ partitions. The handle delay line runs in the north or south channel as well.
 The 337 descriptor pins (``desc_data`` and ``desc_valid``) are spread in bit order over the middle 90% of the west
 edge, about 195 um, on M4 and M6. That is about 170 pins per layer, one every 1.15 um, against a track pitch of 48 nm
 and 64 nm. The input registers sit in the west channel beside their pins. The mirror and credit pins are on the east
-edge below the cache, and the APB and scan pins are on the south edge east of the clock and reset pins.
+edge below the cache, and the APB pins are on the south edge east of the clock and reset pins. Each partition's scan
+ports stand on the die edge beside its own scan pins, so that no chain crosses the die in the function mode's port
+budget: chains 0 to 3 (``u_row0`` and ``u_row1``) on the north edge, chains 4 to 9 (``u_row2``, ``u_row3`` and
+``u_cache``) on the south edge, and the top's own chains 10 and 11 with ``scan_en`` and ``test_mode`` on the south
+edge east of the clock and reset pins.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -32,6 +32,29 @@ foreach box $channel_boxes {
   create_blockage -region $box -soft
 }
 
+# The span of a die edge over a partition's scan pins, 10 um wider on each side.
+proc scan_pin_span {inst_name edge} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^scan_(in|out)} [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      lappend xs [ord::dbu_to_microns $x]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "$inst_name has no scan pins"
+  }
+  set from [expr {max(0.0, [tcl::mathfunc::min {*}$xs] - 10.0)}]
+  set to [expr {[tcl::mathfunc::max {*}$xs] + 10.0}]
+  return "$edge:[format %.3f $from]-[format %.3f $to]"
+}
+
 # PINS
 # The descriptor comes in along the whole west edge, in bit order on M4 and M6, to the input registers in
 # the west channel. Mirror requests leave east beside the top's own logic, and APB, scan, clocks and resets
@@ -46,7 +69,19 @@ place_bus_pins [concat [lrange $descriptor 0 $half-1] [port_names desc_valid] [l
 set_io_pin_constraint -pin_names [port_names {mir_*}] -region [edge_span right 0.05 [expr {$logic_top - 0.05}]]
 set_io_pin_constraint -pin_names [port_names {clk pclk rst_n presetn}] -region [edge_span bottom 0.47 0.53]
 set_io_pin_constraint -pin_names [port_names {apb_*}] -region [edge_span bottom $east_start 0.98]
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region [edge_span bottom 0.55 $east_start]
+# Each partition's scan ports stand on the die edge beside its own scan pins: the north rows' on the north
+# edge, the south rows' and the cache's on the south edge. In the function mode they are timed against the
+# port budget, so a chain that crossed the die to reach its port would miss it. The top's own chains, scan_en
+# and test_mode stay on the south edge east of the clocks.
+foreach {ports edge inst} {{scan_in[0] scan_in[1] scan_out[0] scan_out[1]} top u_row0
+    {scan_in[2] scan_in[3] scan_out[2] scan_out[3]} top u_row1
+    {scan_in[4] scan_in[5] scan_out[4] scan_out[5]} bottom u_row2
+    {scan_in[6] scan_in[7] scan_out[6] scan_out[7]} bottom u_row3
+    {scan_in[8] scan_in[9] scan_out[8] scan_out[9]} bottom u_cache} {
+  set_io_pin_constraint -pin_names $ports -region [scan_pin_span $inst $edge]
+}
+set_io_pin_constraint -pin_names [port_names {scan_in[10] scan_in[11] scan_out[10] scan_out[11] scan_en test_mode}] \
+  -region [edge_span bottom 0.55 $east_start]
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.144
 
 # TAPS

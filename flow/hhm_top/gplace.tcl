@@ -1,17 +1,55 @@
 # WEST INPUT LOGIC
 # Global placement leaves the cycle-0 logic between desc_valid and the west registers (the key register's
 # multiplexer, the query insert decision, the op flags) in the south-east with the rest of the top's logic.
-# After global placement and before the chains are stitched, the input register and the query key's read word
-# go to the west end of the middle channel, and the combinational cells that feed them follow. A cell that also
-# feeds the south-east is copied, and the copy takes the west loads, so that no path crosses the die twice. The
-# copies are few simple gates and buffers (desc_valid's buffer and the taken gate).
+# After global placement and before the chains are stitched, each bit of the input register and of the query
+# key goes beside its own desc_data pin along the west channel, and the combinational cells that feed them
+# follow. A cell that also feeds the south-east is copied, and the copy takes the west loads, so that no path
+# crosses the die twice. The copies are few simple gates and buffers (desc_valid's buffer and the taken gate).
+# The inverter behind each register's QN goes with it, so that each op bus net leaves the west channel once,
+# at the mouth of the middle channel. The query key's write data register and read word stand at the west end
+# of the south channel, whose buses reach the register file without the middle channel.
+
+# Where each west register goes: {register bit} or {key bit} for a column beside desc_data[bit], {south index}
+# for the west end of the south channel, {mouth index} beside the middle channel's mouth, {fixed 0} for the
+# decision flops that the floorplan fixes, or "" for a register that is not pulled.
+proc west_slot {name} {
+  if {[regexp {^op_key\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
+    return [list register $bit]
+  }
+  if {[regexp {^u_descriptor_input\.g_word\\\[([0-9]+)\\\]\.key_word\\\[([0-9]+)\\\]_reg$} $name -> word bit]} {
+    return [list key [expr {32 * $word + $bit}]]
+  }
+  if {[regexp {^u_descriptor_input\.key_last\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
+    return [list key [expr {288 + $bit}]]
+  }
+  if {[regexp {^op_length\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
+    return [list register [expr {296 + $bit}]]
+  }
+  if {[regexp {^u_descriptor_input\.tail\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
+    return [list register [expr {312 + $bit}]]
+  }
+  if {[regexp {^query_read_word\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
+    return [list south $bit]
+  }
+  if {[regexp {^u_descriptor_input\.write_data\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
+    return [list south [expr {32 + $bit}]]
+  }
+  if {[regexp {^op_epoch\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
+    return [list mouth $bit]
+  }
+  if {$name eq "u_descriptor_input.key_reset_n_reg"} {
+    return [list mouth 2]
+  }
+  if {$name in {op_valid_reg op_query_reg query_request_reg query_busy_reg query_timeout_reg}} {
+    return [list fixed 0]
+  }
+  return ""
+}
 
 proc west_registers {} {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[regexp {^(op_key|op_length|op_epoch|u_descriptor_input\.tail|query_read_word)\\\[[0-9]+\\\]_reg$} $name]
-        || $name in {op_valid_reg op_query_reg query_request_reg query_busy_reg query_timeout_reg}} {
+    if {[west_slot [$inst getName]] ne ""} {
       lappend registers $inst
     }
   }
@@ -86,15 +124,31 @@ proc pull_west_logic {max_depth max_copies} {
   set row2 [[$block findInst u_row2] getBBox]
   set mouth_y [expr {([$row2 yMax] + [$row0 yMin]) / 2}]
 
-  # Registers: three columns in the west channel, centred on the middle channel.
+  # Registers: the input register's bits in the column nearest the rows and the query key's bits in the
+  # next, each beside its desc_data pin; the rest as west_slot says.
+  set core_x [[$block getCoreArea] xMin]
+  set core_y [[$block getCoreArea] yMin]
   set west [dict create]
-  set index 0
   foreach register [west_registers] {
-    if {[$register getPlacementStatus] ni {FIRM LOCKED}} {
-      set column [expr {$index % 3}]
-      set step [expr {$index / 3 - 62}]
-      $register setLocation [ord::microns_to_dbu [expr {7.0 + 1.5 * $column}]] [expr {$mouth_y + $step * 270}]
-      incr index
+    lassign [west_slot [$register getName]] kind index
+    if {$kind ne "fixed" && [$register getPlacementStatus] ni {FIRM LOCKED}} {
+      switch $kind {
+        register - key {
+          set pin [[$block findBTerm "desc_data\[$index\]"] getBBox]
+          set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+          set x [ord::microns_to_dbu [expr {$kind eq "register" ? 8.0 : 5.6}]]
+        }
+        south {
+          set x [expr {$core_x + [ord::microns_to_dbu [expr {0.4 + 1.6 * ($index % 11)}]]}]
+          set y [expr {$core_y + [ord::microns_to_dbu [expr {0.54 * ($index / 11)}]]}]
+        }
+        mouth {
+          set x [ord::microns_to_dbu 8.0]
+          set y [expr {$mouth_y + ($index - 1) * 540}]
+        }
+      }
+      $register setLocation $x $y
+      $register setPlacementStatus PLACED
     }
     dict set west [$register getName] $register
   }
@@ -184,8 +238,168 @@ proc pull_west_logic {max_depth max_copies} {
     dict set west [$driver getName] $driver
     incr moved
   }
+  # Followers: an inverter or buffer on a pulled register's output goes beside the register.
+  set followers 0
+  foreach register [west_registers] {
+    set output [output_iterm $register]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      set master [[$cell getMaster] getName]
+      if {[$load isInputSignal] && [regexp {^(INV|BUF)} $master] && [$cell getPlacementStatus] ni {FIRM LOCKED}} {
+        $cell setLocation [expr {$x + 1400}] $y
+        $cell setPlacementStatus PLACED
+        incr followers
+      }
+    }
+  }
+  # Clock gates: a gate whose registers are all pulled goes to their centre, so that its gated clock does not
+  # cross the die (the last key word's gate stood in the south-east).
+  set gates [dict create]
+  foreach register [west_registers] {
+    set clock [$register findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        dict set gates [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set gates_moved 0
+  dict for {name gate} $gates {
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    set outside 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![dict exists $west [[$iterm getInst] getName]]} {
+        incr outside
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+      incr count
+    }
+    if {$count > 0 && $outside == 0 && [$gate getPlacementStatus] ni {FIRM LOCKED}} {
+      $gate setLocation [expr {$x_sum / $count - 1600}] [expr {$y_sum / $count}]
+      $gate setPlacementStatus PLACED
+      incr gates_moved
+    }
+  }
   global_connect
-  puts "west input logic: [llength [west_registers]] registers, $moved cells moved, $copies of them copies"
+  puts "west input logic: [llength [west_registers]] registers, $moved cells moved, $copies of them copies,\
+    $followers output inverters and buffers beside their registers, $gates_moved clock gates beside their registers"
 }
 
+# WEST FAN-OUT TREES
+# A net that reaches dozens of cells along the west channel (the key multiplexer's select, the query key's
+# reset) gets a tree of two levels here: the loads in runs of at most 24 along the channel, each run behind a
+# buffer at its centre, and those buffers behind one trunk buffer for each side of the driver. Left to
+# electrical repair, such a net became a chain of ten buffers down the channel (400 ps at SS).
+proc west_fanout_trees {min_loads min_span} {
+  set block [ord::get_db_block]
+  set west_edge [[[$block findInst u_row0] getBBox] xMin]
+  set run_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set trees 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        if {$x < $west_edge} {
+          lappend loads [list $iterm $x $y]
+        }
+      }
+    }
+    # Tie cells stay as they are: the scan inputs' tie is taken apart when the chains are stitched.
+    if {$driver eq "NULL" || [llength $loads] < $min_loads
+        || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set ys [lmap load $loads {lindex $load 2}]
+    if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < [ord::microns_to_dbu $min_span]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set name "west_tree_$trees"
+    set sides [dict create]
+    set sorted [lsort -integer -index 2 $loads]
+    set runs [expr {([llength $sorted] + 23) / 24}]
+    set size [expr {([llength $sorted] + $runs - 1) / $runs}]
+    for {set run 0} {$run < $runs} {incr run} {
+      set members [lrange $sorted [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+      set x_sum 0
+      set y_sum 0
+      foreach member $members {
+        incr x_sum [lindex $member 1]
+        incr y_sum [lindex $member 2]
+      }
+      set x [expr {$x_sum / [llength $members]}]
+      set y [expr {$y_sum / [llength $members]}]
+      set buffer [odb::dbInst_create $block $run_master "${name}_run$run"]
+      set run_net [odb::dbNet_create $block "${name}_run${run}_net"]
+      [$buffer findITerm Y] connect $run_net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $run_net
+      }
+      $buffer setLocation [expr {max($x - 1000, [ord::microns_to_dbu 2.5])}] $y
+      $buffer setPlacementStatus PLACED
+      dict lappend sides [expr {$y >= $driver_y ? "north" : "south"}] $buffer
+    }
+    dict for {side buffers} $sides {
+      set trunk [odb::dbInst_create $block $trunk_master "${name}_$side"]
+      set trunk_net [odb::dbNet_create $block "${name}_${side}_net"]
+      [$trunk findITerm Y] connect $trunk_net
+      [$trunk findITerm A] connect $net
+      foreach buffer $buffers {
+        [$buffer findITerm A] connect $trunk_net
+      }
+      set offset [ord::microns_to_dbu [expr {$side eq "north" ? 1.0 : -1.0}]]
+      $trunk setLocation [expr {max($driver_x, [ord::microns_to_dbu 2.5])}] [expr {$driver_y + $offset}]
+      $trunk setPlacementStatus PLACED
+    }
+    puts "[$net getName]: [llength $loads] west loads in $runs runs behind [dict size $sides] trunk buffers"
+    incr trees
+  }
+  global_connect
+}
+
+# GLOBAL PLACEMENT BUFFERS
+# Timing-driven global placement keeps the buffers of its first electrical repair (place*), which were placed
+# for the registers' old positions: op_key bits ran from the west channel through two of them in the
+# south-east and back. They are removed before the west logic moves, and the place stage's repair buffers
+# the nets again from the final positions.
+proc remove_placement_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^place[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "removed [llength $names] buffers of global placement"
+}
+
+remove_placement_buffers
 pull_west_logic 12 160
+west_fanout_trees 48 60
