@@ -31,7 +31,8 @@ set cts_gate_cell ICGx8DC_ASAP7_75t_L
 set cts_late_gates {}
 set cts_hold_margin 15            ;# ps, for the gap between placement and extracted parasitics
 set setup_margin 20               ;# ps, in every setup repair after the tree, for the same gap
-set repair_slew_margin 10         ;# %, below the slew and capacitance limits
+set repair_slew_margin 20         ;# %, below the slew and capacitance limits
+set cts_enable_margin 20          ;# %, the same for the test-enable repair before the tree
 set signal_layers M2-M6
 set clock_layers M5-M6
 set routing_adjustment 0.25       ;# share of each layer's tracks held back from global route

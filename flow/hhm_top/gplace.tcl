@@ -6,8 +6,9 @@
 # follow. A cell that also feeds the south-east is copied, and the copy takes the west loads, so that no path
 # crosses the die twice. The copies are few simple gates and buffers (desc_valid's buffer and the taken gate).
 # The inverter behind each register's QN goes with it, so that each op bus net leaves the west channel once,
-# at the mouth of the middle channel. The query key's write data register and read word stand at the west end
-# of the south channel, whose buses reach the register file without the middle channel.
+# at the mouth of the middle channel. The query key's read word stands at the west end of the south channel,
+# whose buses reach the register file without the middle channel. The query key's write data register stays
+# where global placement put it: synthesis merged it with the register file's own, which serves the whole top.
 
 # Where each west register goes: {register bit} or {key bit} for a column beside desc_data[bit], {south index}
 # for the west end of the south channel, {mouth index} beside the middle channel's mouth, {fixed 0} for the
@@ -30,9 +31,6 @@ proc west_slot {name} {
   }
   if {[regexp {^query_read_word\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
     return [list south $bit]
-  }
-  if {[regexp {^u_descriptor_input\.write_data\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
-    return [list south [expr {32 + $bit}]]
   }
   if {[regexp {^op_epoch\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
     return [list mouth $bit]
@@ -290,9 +288,24 @@ proc pull_west_logic {max_depth max_copies} {
       incr count
     }
     if {$count > 0 && $outside == 0 && [$gate getPlacementStatus] ni {FIRM LOCKED}} {
-      $gate setLocation [expr {$x_sum / $count - 1600}] [expr {$y_sum / $count}]
+      set gate_x [expr {$x_sum / $count - 1600}]
+      set gate_y [expr {$y_sum / $count}]
+      $gate setLocation $gate_x $gate_y
       $gate setPlacementStatus PLACED
       incr gates_moved
+      # The gate's enable logic, when it drives this gate alone, goes beside it: it joins the register file's
+      # write strobe and the query key's local reset, and left in the middle of the die it took two long wires
+      # into an enable that the gate samples ahead of its registers' clock.
+      set enable [[$gate findITerm ENA] getNet]
+      if {$enable ne "NULL" && [llength [$enable getITerms]] == 2 && [llength [$enable getBTerms]] == 0} {
+        foreach iterm [$enable getITerms] {
+          set driver [$iterm getInst]
+          if {[$iterm isOutputSignal] && ![is_register $driver] && [$driver getPlacementStatus] ni {FIRM LOCKED}} {
+            $driver setLocation [expr {max($gate_x - 1000, [ord::microns_to_dbu 2.5])}] $gate_y
+            $driver setPlacementStatus PLACED
+          }
+        }
+      }
     }
   }
   global_connect

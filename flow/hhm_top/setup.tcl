@@ -30,9 +30,11 @@ set cts_late_gates {}
 set cts_balance_step 25.0         ;# ps, about one BUFx12 at SS
 set cts_hold_margin 15            ;# ps, for the gap between placement and extracted parasitics
 set setup_margin 20               ;# ps, in every setup repair after the tree, for the same gap
-set repair_slew_margin 10         ;# %, below the slew and capacitance limits
+set repair_slew_margin 20         ;# %, below the slew and capacitance limits
+set cts_enable_margin 10          ;# %, the same for the test-enable repair before the tree
 set signal_layers M2-M7
 set clock_layers M5-M7
+set route_guard_layer M8          ;# global route only: keeps M7 open over the partitions, see the groute stage
 set routing_adjustment 0.25       ;# share of each layer's tracks held back from global route
 set groute_hold_margin 10         ;# ps
 set route_iterations 64

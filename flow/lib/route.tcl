@@ -270,7 +270,7 @@ proc level_clock_sinks {root master_name} {
   puts "Gave $branches lone sink groups a leaf buffer and $levels leaf nets' registers a buffer of their own"
 }
 
-# Input pins on a net that are not tree buffers or dummy loads; with gates 0, clock gates are left out too.
+# Input pins on a net that are not tree buffers or dummy loads. With gates 0, clock gates are left out too.
 proc clock_sinks_on {net gates} {
   set sinks {}
   foreach iterm [$net getITerms] {

@@ -28,12 +28,16 @@ set cts_cluster_size 10
 set cts_cluster_diameter 15       ;# um
 set cts_gate_sinks 16             ;# registers behind one clock gate
 set cts_gate_cell ICGx8DC_ASAP7_75t_L
-# The active key's gates take their enable from the op_ pins through the epoch compare, so they are clocked
-# three buffers later than the tree (about 65 ps at SS). The hash has over 200 ps to spare after the active key.
-set cts_late_gates {u_active_gate.* 3}
+# The gates of the input register and the active key take their enable from op_valid, and the active key's
+# through the epoch compare as well, while the op_ budget leaves 231 ps at SS after the gate's setup. They are
+# clocked three and five buffers later than the tree (about 65 and 110 ps at SS). The hash has over 200 ps to
+# spare after the active key. The input registers then lie 48 to 56 ps past the mean arrival that the port
+# budgets count from, over the 47 ps allowed, but with two buffers hold repair ran out of buffers (RSZ-0060).
+set cts_late_gates {u_input_gate.* 3 u_active_gate.* 5}
 set cts_hold_margin 15            ;# ps, for the gap between placement and extracted parasitics
 set setup_margin 20               ;# ps, in every setup repair after the tree, for the same gap
-set repair_slew_margin 10         ;# %, below the slew and capacitance limits
+set repair_slew_margin 20         ;# %, below the slew and capacitance limits
+set cts_enable_margin 10          ;# %, the same for the test-enable repair before the tree
 set signal_layers M2-M6
 set clock_layers M5-M6
 set routing_adjustment 0.25       ;# share of each layer's tracks held back from global route

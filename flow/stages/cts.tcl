@@ -13,10 +13,12 @@ resize_clock_gates $cts_gate_cell
 
 # TEST ENABLES
 # The SDC holds scan_en and test_mode at 0, and repair skips the constant nets behind them, although they
-# reach every clock gate. They are freed for one electrical repair, and the SDC is then read again.
+# reach every scan flop and clock gate. They are freed for one electrical repair, and the SDC is then read
+# again. Each level sets the margin (cts_enable_margin): a sketch_row run with 20% ran out of hold buffers
+# after the tree (RSZ-0060), and a flow_cache run with 20% met every slew limit at sign-off.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+repair_design -slew_margin $cts_enable_margin -cap_margin $cts_enable_margin
 read_constraints
 detailed_placement
 

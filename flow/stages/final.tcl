@@ -1,5 +1,4 @@
 source flow/lib/common.tcl
-source flow/lib/route.tcl
 
 read_views
 load_stage route

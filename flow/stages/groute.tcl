@@ -11,6 +11,14 @@ set_dont_use $kit_dont_use
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+# The global router closes its top signal layer over a block whose next layer down is obstructed, as if the
+# layer were boxed in from above and below, which shuts M7 over the top's partitions. A level that routes
+# over its blocks names a guard layer (route_guard_layer): the range then reaches it, at no capacity, so that
+# no route uses it and the layer below stays open. Detailed routing keeps the level's own range.
+if {[info exists route_guard_layer]} {
+  set_routing_layers -signal [lindex [split $signal_layers -] 0]-$route_guard_layer -clock $clock_layers
+  set_global_routing_layer_adjustment $route_guard_layer 1.0
+}
 utl::teeStringBegin
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt -verbose
 set log [utl::teeStringEnd]
@@ -19,9 +27,12 @@ estimate_parasitics -global_routing
 report_stage_timing groute_first
 
 # REPAIR ON ROUTED PARASITICS
-# The router follows each repair incrementally, so that timing is repaired on the routes that stay.
+# The router follows each repair incrementally, so that timing is repaired on the routes that stay. The test
+# enables are freed for the electrical repair, as before the tree.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
