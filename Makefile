@@ -127,10 +127,11 @@ BLOCK_LIBS_hhm_top = $(BLOCK_LIBS)
 BLOCK_GDS_hhm_top = $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
 
 define backend_rules
-.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 cts-$(1): build/$(1)/cts.odb
 groute-$(1): build/$(1)/groute.odb build/$(1)/reports/groute_congestion.png
 route-$(1): build/$(1)/route.odb
+eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.gds
 gds-$(1): build/$(1)/final.gds
 
@@ -161,12 +162,21 @@ build/$(1)/route.stamp: build/$(1)/groute.odb FORCE
 build/$(1)/route.odb: build/$(1)/route.stamp
 	$$(call openroad_stage,$(1),route)
 
-build/$(1)/final.stamp: build/$(1)/route.odb FORCE
-	@$(STAMP) $$@ build/$(1)/route.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
+build/$(1)/eco.stamp: build/$(1)/route.odb FORCE
+	@$(STAMP) $$@ build/$(1)/route.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
+	  flow/stages/eco.tcl flow/stages/eco_route.tcl $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
+
+build/$(1)/eco.odb: build/$(1)/eco.stamp
+	$$(call openroad_stage,$(1),eco_extract)
+	$$(call openroad_stage,$(1),eco)
+	$$(call openroad_stage,$(1),eco_route)
+
+build/$(1)/final.stamp: build/$(1)/$$(FINAL_SOURCE_$(1)).odb FORCE
+	@$(STAMP) $$@ build/$(1)/$$(FINAL_SOURCE_$(1)).odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
 	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
 
 build/$(1)/final.odb: build/$(1)/final.stamp
-	$$(call openroad_stage,$(1),final)
+	$$(call openroad_stage,$(1),final,FINAL_SOURCE=$$(FINAL_SOURCE_$(1)))
 
 build/$(1)/gds.stamp: build/$(1)/final.odb FORCE
 	@$(STAMP) $$@ build/$(1)/final.def flow/scripts/stream.py $$(BLOCK_GDS_$(1))
@@ -181,6 +191,12 @@ build/$(1)/final.gds: build/$(1)/gds.stamp
 	  --allow-empty fakeregfile_128x64 > build/$(1)/logs/stream.log 2>&1 || { tail -5 build/$(1)/logs/stream.log; exit 1; }; \
 	echo "gds $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/logs/times.txt
 endef
+
+# A level whose final stage starts from the ECO stage has its routed database repaired on extracted
+# parasitics first (flow/stages/eco.tcl); the others go from detailed route to the final stage.
+FINAL_SOURCE_sketch_row = route
+FINAL_SOURCE_flow_cache = route
+FINAL_SOURCE_hhm_top = eco
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 

@@ -36,8 +36,16 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 set route_guard_layer M8          ;# global route only: keeps M7 open over the partitions, see the groute stage
 set routing_adjustment 0.25       ;# share of each layer's tracks held back from global route
+# The top lost 32 ps of hold at FF between global route (+10.1 ps) and the extracted final (-21.8 ps), on the
+# scan inputs into the partitions. A 40 ps margin here met 4,145 endpoints and ran out of buffers (RSZ-0060
+# at 6,305), so the margin stays at 10 ps and the ECO stage repairs hold on the extracted parasitics.
 set groute_hold_margin 10         ;# ps
 set route_iterations 64
+
+# ECO ON THE ROUTED DATABASE
+set eco_slew_margin 10            ;# %, below the slew and capacitance limits, on extracted parasitics
+set eco_hold_margin 10            ;# ps
+set eco_setup_margin 0            ;# ps
 # Each threshold voltage has its own implant layer, so each needs its own fillers.
 set filler_cells {}
 foreach tag $vt_tags {

@@ -1,7 +1,8 @@
 source flow/lib/common.tcl
 
 read_views
-load_stage route
+# The final stage starts from detailed route, or from the ECO stage where the level has one.
+load_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
 set ::clock_tree_built 1
 read_constraints
 
