@@ -55,3 +55,13 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# APB TO CORE
+
+# While scan_en is 1 every scan flop loads its SI pin, so the functional paths from the APB registers to the D
+# pins of the core registers load nothing in this mode. The chains' own changes of domain pass a lockup latch
+# into an SI pin and stay timed. These paths keep the bound of the function mode.
+set core_data_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock apb_clk] -to $core_data_pins
+# The clocks run in phase here, but with D not loaded there is no hold check to make.
+set_false_path -hold -from [all_registers -clock apb_clk] -to $core_data_pins

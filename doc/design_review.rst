@@ -63,14 +63,14 @@ Plan review
      - Channels along the west, north and south edges as well. Only the op and lookup bus (316 nets) uses the middle
        channel, the rows' count, epoch and configuration pins go on their outer edges, and the query key sits beside
        the west input register.
-     - open. The top's first global route did not converge (first full pass, section "Top"); the west input
-       cluster at the mouth of the middle channel is the first suspect
+     - covered. The top's global route ends with no overflow on any layer, with the middle channel the hottest
+       region on its congestion map (top closure and second partition pass, section "Top")
    * - 7
      - The 337 descriptor pins do not fit the 12 um channel mouth on the west edge, which offers 250 M4 tracks.
      - high
      - A west channel along the whole edge, with the pins spread over about 190 um on M4 and M6.
-     - partly covered. The top's floorplan check holds the pin sides; the top's first global route did not converge
-       (first full pass, section "Top")
+     - covered. The top's floorplan check holds the pin sides (337 of 337 descriptor pins west), and the top's
+       global route ends with no overflow (top closure and second partition pass, section "Top")
    * - 8
      - At a mean cell area of 0.15 um2 the partitions need a top wider than the 400 um first planned, so the plan
        had no area margin.

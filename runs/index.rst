@@ -129,6 +129,37 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - not routed
      - 100,926
 
+   * - row rebuilt, routed (sign-off)
+     - ``d5808fb``
+     - ``sketch_row``
+     - GDS, whole sign-off
+     - +8.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 14,883
+   * - cache rebuilt, routed (sign-off)
+     - ``d5808fb``
+     - ``flow_cache``
+     - GDS, whole sign-off
+     - +15.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 10,472
+   * - top with ECO, routed (sign-off)
+     - ``d5808fb``
+     - ``hhm_top``
+     - ECO, GDS, whole sign-off
+     - +13.4
+     - 0
+     - +4.8
+     - 0
+     - 1
+     - 100,926
+
 Records:
 
 * ``2026-12-21-first-synthesis.rst``: cells per level at the first synthesis, and the stash depth
@@ -136,3 +167,5 @@ Records:
 * ``2026-12-21-top-placement.rst``: the top through detailed placement
 * ``2026-12-21-mutants.rst``: mutant draws and the tests they called for
 * ``2026-12-21-first-full-pass.rst``: scan, clock trees, routing, GDS and the whole sign-off runs
+* ``2026-12-22-top-closure.rst``: the top's diagnosis and fixes, the rebuild of every level, the top's ECO stage,
+  the whole sign-off runs of every level, and the flat clock tree

@@ -11,6 +11,23 @@ flow_cache,setup_slack_ns,0.015698
 flow_cache,synth_cells,19778
 flow_cache,timed_endpoints,12986
 flow_cache,wire_length_um,247928
+hhm_top,bench_cycles,18898
+hhm_top,bench_descriptors_per_cycle,1
+hhm_top,bench_mirror_latency_cycles,8
+hhm_top,cell_area_um2,4047.1
+hhm_top,core_area_um2,98033.6
+hhm_top,descriptors_per_ns,1.06045
+hhm_top,die_area_um2,100926
+hhm_top,excepted_endpoints,320
+hhm_top,exceptions,11
+hhm_top,hold_slack_ns,0.00483
+hhm_top,max_delays_ns,0.943
+hhm_top,period_ns,0.943
+hhm_top,power_mw,713.737
+hhm_top,setup_slack_ns,0.01337
+hhm_top,synth_cells,16174
+hhm_top,timed_endpoints,18187
+hhm_top,wire_length_um,516144
 sketch_row,cell_area_um2,3510
 sketch_row,core_area_um2,13814.8
 sketch_row,die_area_um2,14883.3

@@ -77,6 +77,11 @@ reason = "the slave starts an access on psel alone, so the access-phase strobe h
 
 # SCAN
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain; each lies only on its chain, from one flop's QN to the next flop's SI"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -12,11 +12,13 @@ The block has three levels: four hardened `sketch_row` partitions (16 two-port 1
 
 ![Placed top level](runs/hhm_top_place.png)
 
-The design is **not signed off**. Both partitions have been taken from the scan netlist through clock trees and
-routing to GDS and have had a whole `signoff run`, recorded in `runs/signoff.csv`: every check passes or is
-listed open (sketch_row: drc, slack, clocks, electrical; flow_cache: rtl, slack, electrical). The top has been placed with scan on the routed partitions' views
-and has its clock tree, but its global route did not converge in this first pass, so it has no GDS or sign-off run
-yet. The misses are listed under "Open items" and in `signoff/pending`, and they are the closure work.
+The design is **not signed off**. Every level has been taken from RTL through scan, clock trees, routing and (at the
+top) an ECO on extracted parasitics to GDS, and has had a whole `signoff run`, recorded in `runs/signoff.csv`
+(flow and sign-off of commit `d5808fb`, run record "Top closure and second partition pass"). The verdicts:
+`sketch_row` OPEN (26 passed; open: clocks), `flow_cache` OPEN (25 passed; open: rtl, electrical), `hhm_top`
+FAIL only because that run still held the rows for slack and electrical, which it then passed, and for the
+record, which it wrote; its open checks are ir, drc, clocks and levels. Each miss stands under "Open items" and
+in `signoff/pending`, and they are the closure work.
 
 ## Targets and measured results
 
@@ -33,7 +35,8 @@ estimates.
 | placed setup WNS at SS, sketch_row | no worse than -47 ps (5% of the period) | +17.9 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, flow_cache | no worse than -47 ps | +59.7 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, hhm_top | no worse than -47 ps | -1.0 ps with scan, on the routed row's views | runs/2026-12-21-top-placement.rst, `b08ea90` |
-| routed setup slack at SS (sign-off) | at least 0 | sketch_row -19.4 ps, flow_cache -9.4 ps (open) | runs/2026-12-21-first-full-pass.rst |
+| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +8.1 / +7.3 ps, flow_cache +15.7 / +8.1 ps, hhm_top +13.4 / +4.8 ps (setup / hold) | run record "Top closure and second partition pass", `d5808fb` |
+| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup +6.5 ps at SS, hold +2.1 ps at FF, no failing endpoint | run record "Top closure and second partition pass", `d5808fb` |
 | synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 21,460 first, 20,950 now | runs/2026-12-21-first-synthesis.rst |
 | synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,818 at STASH_DEPTH 17 | runs/2026-12-21-first-synthesis.rst |
 | synthesised cells, hhm_top own logic | estimate 13,000, planned 26,000 | 15,846 | runs/2026-12-21-top-placement.rst |
@@ -42,10 +45,10 @@ estimates.
 | SLVT share | at most 25% of cells | 0% row and cache at global placement, 1.7% top after the clock tree | runs/2026-12-21-first-full-pass.rst |
 | mutants | 26 of 30, 14 of 20 at every level | top 26 and 17, row 28 and 19, cache 30 and 17 | runs/2026-12-21-mutants.rst |
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 98.9% of branches (top bench); 100% in both partitions | `checks/coverage`, `2568846` |
-| routing | no overflow, no router violation | 0 and 0 in both partitions | runs/2026-12-21-first-full-pass.rst |
-| DRC | none | row 2 (V1.S.2), cache 0 | runs/2026-12-21-first-full-pass.rst |
-| IR drop | 1% in each partition, 2% at the top | row 0.62%, cache 0.34% | runs/2026-12-21-first-full-pass.rst |
-| clock insertion and skew | 590 ps, 100 ps, flat through both levels | not measured flat; the top's own tree reaches 686 ps with 364 ps of skew after the clock tree stage (open) | runs/2026-12-21-first-full-pass.rst |
+| routing | no overflow, no router violation | 0 and 0 at every level | run record "Top closure and second partition pass", `d5808fb` |
+| DRC | none | row 0, cache 0, top 1 (V1.S.2, open) | run record "Top closure and second partition pass", `d5808fb` |
+| IR drop | 1% in each partition, 2% at the top | row 0.59%, cache 0.34%, top 10.66% (open) | run record "Top closure and second partition pass", `d5808fb` |
+| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 601.1 ps and 227.8 ps at SS, 388.6 ps and 160.6 ps at FF (open) | run record "Top closure and second partition pass", `d5808fb` |
 
 ## Using the repository
 
@@ -70,7 +73,8 @@ command measures the rest. In the first pass detailed routing alone took about a
 Other targets: `make final` (every level to GDS), `make final-LEVEL`, `make place-LEVEL`, `make synth-LEVEL`,
 `make test-model`, `make bench`, `make check-floorplan LEVEL=...`, `make check-scan-shift LEVEL=...`,
 `make check-four-state`. Stages keep their databases in `build/LEVEL/` and rerun only when the content of one of
-their inputs changes.
+their inputs changes. The top goes from detailed route through an ECO stage (extraction, repair of slews and hold on the
+extracted parasitics, and a detailed route of every signal net again) to its final stage.
 
 | folder | contents |
 |---|---|
@@ -97,20 +101,25 @@ join the limits:
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure, and the run records give the causes.
+Each stands in `signoff/pending` with its figure, and the run records give the causes. Figures are from the
+sign-off runs of `d5808fb`.
 
-* Routed timing of the partitions: sketch_row -19.4 ps (42 endpoints behind the `op_key` pins) and flow_cache
-  -9.4 ps at SS, the row's port skew of 58.6 ps (at most 47.2 ps), and slews up to 444 ps on clock-gate SE pins in
-  both, because the test-enable tree is repaired only before the clock tree. An ECO round on the routed databases
-  is the next step.
-* Two V1.S.2 spacing markers in the row's layout; the cache's 62 registers of the epoch delay line that sign-off's
-  RTL check finds different over random cycles, not analysed yet.
-* The top: -239.5 ps at SS after its clock tree (the partitions' scan ports cross the die against the functional
-  port budget, the query key's local reset fans out along the west channel, and the tree clocks the west input
-  cluster up to 686 ps, 364 ps of skew), and its global route did not converge (a total overflow of 214,953 in a
-  five-iteration probe, mostly on M2 and M3 at the west channel's mouth and along the middle channel). Review
-  findings 6 and 7 stay open on that evidence. Detailed routing, GDS, the top's sign-off run, flat timing and the flat clock-tree check have
-  not run at the top.
+* `hhm_top` ir: static drop of 10.66% on VDD and 10.33% on VSS at the middle of `u_row3`, against 2%. The top's
+  grid reaches every partition (294 to 338 M6-M7 via arrays a net over each row), so the cause is not found yet;
+  the partitions alone drop 0.59% and 0.34%.
+* `hhm_top` clocks: port skew 78.4 ps at SS (at most 47.2 ps) on the input registers beside the west pins, which the
+  tree reaches about 80 ps after the mean, and one clock pin at 60.4 ps of slew at TT (at most 60).
+* `hhm_top` drc: one V1.S.2 marker at (394.37, 33.65) in the top's own logic.
+* `sketch_row` clocks: port skew 56.2 ps at SS (at most 47.2 ps) on the input registers' late clock gates.
+* `flow_cache` electrical: slew up to 340 ps at SS (at most 320 ps) on one multiplexer select net. The ECO stage that
+  closed the top's slews and hold fixed this net in a scratch run, but the cache's final stage still starts from
+  detailed route, because a new cache layout would have meant a new top run.
+* `flow_cache` rtl, a `tool:` row: sign-off pairs registers by name and pairs 62 of the cache's registers wrongly
+  (synthesis names the bits of an unpacked array bit first and renames two words). The equivalence of the final
+  netlist with the synthesised one passes; no own check stands in for the RTL comparison yet.
+* `hhm_top` levels: open while the partitions are open.
+* Flat clock tree (`checks/clock_tree`, own check): insertion 601.1 ps at SS (at most 590 ps) and skew 227.8 ps at SS,
+  160.6 ps at FF (at most 100 ps), from the top's `clk` pin through the partitions.
 * The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
   epoch advance (the status register shows it), and an eviction chain that reaches eight moves loses its last entry
   until that flow crosses the threshold again.
