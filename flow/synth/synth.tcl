@@ -42,6 +42,15 @@ foreach module $synth_blackboxes {
 }
 set reset_synchronisers [count {*/t:reset_synchroniser*}]
 
+# ARRAYS
+# Arrays are mapped to flops before synth's memory pass, which would join the words of a shift array into one
+# wide word and name its flops bit first. The words' wires are marked, since opt_clean would otherwise name a
+# word after an assign that reads it.
+select -set plain_flops {t:$*dff*}
+memory_collect
+memory_map
+setattr -set array_word 1 {t:$*dff*} @plain_flops %d %co w:* %i
+
 # GENERIC SYNTHESIS
 # The generic ABC pass is skipped and no adder map is used, so that the Liberty mapping sees plain gates,
 # which come out faster than the kit's FAx1 and HAxp5 chains. Adders use the Kogge-Stone carry unit.
