@@ -7,8 +7,11 @@ set synth_blackboxes {}
 set synth_gate_min_flops 8
 
 # FLOORPLAN
-set core_utilization 0.54
+set core_utilization 0.54        ;# sized the outline at RTL freeze
 set core_aspect 0.8              ;# the cache then fills the top's east column between two channels
+# The outline frozen at RTL freeze (die 91.476 x 114.48 um, the die-area goal of the locked limits).
+set frozen_core {87.156 110.16}
+set max_utilization 0.58
 set sram_channel 10.8          ;# pin channel between the banks of a facing pair
 set middle_band 10.8           ;# least height between the strips
 set macro_halo_x 1.08

@@ -1,6 +1,12 @@
 # OUTLINE
+# A level whose outline is frozen names its core size in frozen_core (width and height, um); the utilization
+# then follows from the netlist, under the ceiling max_utilization.
 proc size_core {args} {
-  global build level
+  global build level frozen_core max_utilization
+  if {[info exists frozen_core]} {
+    lappend args --core-width [lindex $frozen_core 0] --core-height [lindex $frozen_core 1] \
+      --max-utilization $max_utilization
+  }
   exec $::env(PYTHON) flow/scripts/size_core.py --level $level {*}$args \
     --tcl $build/size.tcl --json $build/size.json >@ stdout
   uplevel #0 source $build/size.tcl
@@ -131,11 +137,11 @@ proc port_names {patterns} {
 # Synthesised standard cells with taps, plus macros, over the core. Tie cells that are split off later do not
 # count.
 proc report_utilization {} {
-  global build core_utilization
+  global build planned_utilization
   set utilization [core_utilization]
   set file [open $build/reports/floorplan_utilization.txt w]
-  if {[info exists core_utilization]} {
-    puts $file [format "utilization %.1f%% (planned %.1f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+  if {[info exists planned_utilization]} {
+    puts $file [format "utilization %.1f%% (planned %.1f%%)" [expr {100 * $utilization}] [expr {100 * $planned_utilization}]]
   } else {
     puts $file [format "utilization %.1f%%, partitions included" [expr {100 * $utilization}]]
   }

@@ -39,15 +39,29 @@ def write_tcl(path, values):
 def size_partition(args):
     fixed = args.cell_area + args.macro_area
 
-    # The tap area depends on the outline, so settle the two together. The height goes on its coarse grid
-    # first and the width takes up the difference.
-    width = height = 0.0
-    taps = 0.0
-    for _ in range(20):
-        core_area = (fixed + taps) / args.utilization
-        height = snap(math.sqrt(core_area / args.aspect), OUTLINE_GRID)
-        width = snap(core_area / height, 2 * SITE_WIDTH)
+    if args.core_width or args.core_height:
+        # A frozen outline: the core keeps its size, and the utilization follows from the netlist. It must stay
+        # under the ceiling that the level sets.
+        if not (args.core_width and args.core_height):
+            sys.exit(f"{args.level}: a frozen outline needs both --core-width and --core-height")
+        width, height = args.core_width, args.core_height
+        if snap(width, 2 * SITE_WIDTH) != round(width, 3) or snap(height, OUTLINE_GRID) != round(height, 3):
+            sys.exit(f"{args.level}: frozen core {width} x {height} um is off the outline grid")
         taps = tap_area(width, height, args.strip_macros, args.macro_height, args.macro_halo)
+        utilization = (fixed + taps) / (width * height)
+        if utilization > args.max_utilization:
+            sys.exit(f"{args.level}: {utilization:.3f} of the frozen core is needed, at most {args.max_utilization}")
+    else:
+        # The tap area depends on the outline, so settle the two together. The height goes on its coarse grid
+        # first and the width takes up the difference.
+        width = height = 0.0
+        taps = 0.0
+        for _ in range(20):
+            core_area = (fixed + taps) / args.utilization
+            height = snap(math.sqrt(core_area / args.aspect), OUTLINE_GRID)
+            width = snap(core_area / height, 2 * SITE_WIDTH)
+            taps = tap_area(width, height, args.strip_macros, args.macro_height, args.macro_halo)
+        utilization = args.utilization
 
     if height < args.min_height:
         sys.exit(f"{args.level}: core height {height} um is below {args.min_height} um; raise the aspect ratio")
@@ -61,7 +75,7 @@ def size_partition(args):
         "core_margin": margin,
         "die_width": round(width + 2 * margin, 3),
         "die_height": round(height + 2 * margin, 3),
-        "planned_utilization": args.utilization,
+        "planned_utilization": round(utilization, 4),
         "estimated_tap_area": round(taps, 1),
     }
     return values
@@ -131,6 +145,9 @@ def main():
     partition.add_argument("--macro-halo", type=float, default=0.0, help="row keep-out above and below a macro")
     partition.add_argument("--min-width", type=float, default=0.0)
     partition.add_argument("--min-height", type=float, default=0.0)
+    partition.add_argument("--core-width", type=float, default=0.0, help="frozen core width, um")
+    partition.add_argument("--core-height", type=float, default=0.0, help="frozen core height, um")
+    partition.add_argument("--max-utilization", type=float, default=0.6, help="ceiling with a frozen core")
     top = parser.add_argument_group("top")
     top.add_argument("--row")
     top.add_argument("--cache")

@@ -7,8 +7,12 @@ set synth_blackboxes {}
 set synth_gate_min_flops 8
 
 # FLOORPLAN
-set core_utilization 0.52
+set core_utilization 0.52        ;# sized the outline at RTL freeze
 set core_aspect 1.75
+# The outline frozen at RTL freeze (die 156.6 x 95.04 um, the die-area goal of the locked limits). Later RTL
+# changes raise the utilization inside it instead of growing the die.
+set frozen_core {152.28 90.72}
+set max_utilization 0.56
 set sram_channel 10.8          ;# pin channel between the banks of a facing pair
 set middle_band 10.8           ;# least height between the strips
 set macro_halo_x 1.08
