@@ -41,7 +41,7 @@ for level in sketch_row flow_cache hhm_top; do
   step "floorplan-$level" python3 checks/floorplan_check.py --level $level --db build/$level/final.odb \
     --pending signoff/pending
   step "targets-$level" python3 checks/targets/targets.py --level $level --pending signoff/pending
-  step "scan-shift-$level" make check-scan-shift LEVEL=$level THREADS="$THREADS"
+  step "scan-shift-$level" make check-scan-shift LEVEL=$level STAGE=final THREADS="$THREADS"
 done
 step clock-tree python3 checks/clock_tree/clock_tree.py --runs build/signoff --out build/clock_tree
 step flat-timing python3 checks/flat_timing/flat_timing.py --runs build/signoff --out build/flat_timing

@@ -216,7 +216,8 @@ def compare(chains, inputs, outputs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=LEVELS)
-    parser.add_argument("--build", default=str(ROOT / "build"), help="build folder with the placed databases")
+    parser.add_argument("--build", default=str(ROOT / "build"), help="build folder with the levels' databases")
+    parser.add_argument("--stage", default="place", help="database stage of every level read (place or final)")
     parser.add_argument("--netlist", help="the level's netlist, in place of one written from its database")
     parser.add_argument("--work", help="work folder (default BUILD/LEVEL/scan_shift)")
     parser.add_argument("--jobs", type=int, default=2)
@@ -226,7 +227,8 @@ def main():
     build = Path(args.build).resolve()
     work = Path(args.work).resolve() if args.work else build / args.level / "scan_shift"
     work.mkdir(parents=True, exist_ok=True)
-    print(f"{args.level}: scan shift from {Path(args.netlist).resolve() if args.netlist else build / args.level / 'place.odb'}")
+    database = f"{args.stage}.odb"
+    print(f"{args.level}: scan shift from {Path(args.netlist).resolve() if args.netlist else build / args.level / database}")
     try:
         # Chains and netlists
         own, through = read_chains(build / args.level / "reports" / "scan_chains.txt")
@@ -236,7 +238,7 @@ def main():
             if not netlist.is_file():
                 raise Failure(f"{netlist} is missing")
         else:
-            write_netlist(build / args.level / "place.odb", netlist, work)
+            write_netlist(build / args.level / database, netlist, work)
         netlists = [netlist]
         lengths = dict(own)
         labels = {chain: f"scan_in[{chain}] to scan_out[{chain}]" for chain in own}
@@ -253,7 +255,7 @@ def main():
             labels[chain] = f"scan_in[{chain}] through {instance} chain {inner} to scan_out[{chain}]"
         for partition in sorted(partitions):
             path = work / f"{partition}.v"
-            write_netlist(build / partition / "place.odb", path, work)
+            write_netlist(build / partition / database, path, work)
             netlists.append(path)
 
         ports = ports_of(netlist, args.level)
