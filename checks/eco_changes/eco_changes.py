@@ -302,6 +302,9 @@ def main():
     try:
         if not 0 < args.limit <= 100:
             raise Unreadable(f"--limit {args.limit} is not a percentage")
+        missing = [shown(path) for path in (args.base, args.eco) if not Path(path).is_file()]
+        if missing:
+            raise Unreadable(f"{' and '.join(missing)} {'does' if len(missing) == 1 else 'do'} not exist")
         base = read_def(args.base)
         eco = read_def(args.eco)
         if base.design != eco.design:
