@@ -280,7 +280,7 @@ def compare(base, eco, excluded):
 def table(changes, base_total, share):
     rows = [(kind, f"{len(changes[kind]):,}") for kind in KINDS]
     rows += [("total changed", f"{sum(len(names) for names in changes.values()):,}"),
-             ("base instances", f"{base_total:,}"), ("share", f"{share:.2f}%")]
+             ("base instances", f"{base_total:,}"), ("share", f"{share:.3f}%")]
     return [f"  {label:<16}{value:>10}" for label, value in rows]
 
 
@@ -327,7 +327,7 @@ def main():
     print(f"excluded as physical-only ({', '.join(excluded)}): {physical[0]:,} in the base, "
           f"{physical[1]:,} in the ECO")
     print("\n".join(table(changes, base_total, share)))
-    print(f"{'PASS' if passed else 'FAIL'} eco_share {share:.2f}% <{args.limit:g}%  "
+    print(f"{'PASS' if passed else 'FAIL'} eco_share {share:.3f}% <{args.limit:g}%  "
           f"{total:,} of {base_total:,} instances of {base.design} changed")
     print(f"eco_changes: {int(passed)} passed, {int(not passed)} failed")
     if summary:

@@ -91,7 +91,7 @@ def run(monkeypatch, capsys, *arguments):
 def test_same_layout_passes(base, monkeypatch, capsys):
     status, out = run(monkeypatch, capsys, "--base", str(base), "--eco", str(base))
     assert status == 0
-    assert "PASS eco_share 0.00% <5%  0 of 40 instances of tiny changed" in out
+    assert "PASS eco_share 0.000% <5%  0 of 40 instances of tiny changed" in out
     assert "3 in the base, 3 in the ECO" in out
 
 
@@ -176,7 +176,7 @@ def test_share_below_limit_passes(base, tmp_path, monkeypatch, capsys):
     eco = write_def(tmp_path / "eco.def", cells, base_nets())
     status, out = run(monkeypatch, capsys, "--base", str(base), "--eco", str(eco), "--json", str(tmp_path / "s.json"))
     assert status == 0
-    assert "PASS eco_share 2.50% <5%" in out
+    assert "PASS eco_share 2.500% <5%" in out
     summary = json.loads((tmp_path / "s.json").read_text())
     assert summary["passed"] and summary["instances"]["resized"] == ["buf5"]
 
@@ -188,7 +188,7 @@ def test_share_at_limit_fails(base, tmp_path, monkeypatch, capsys):
     eco = write_def(tmp_path / "eco.def", cells, base_nets())
     status, out = run(monkeypatch, capsys, "--base", str(base), "--eco", str(eco), "--json", str(tmp_path / "s.json"))
     assert status == 1
-    assert "FAIL eco_share 5.00% <5%  2 of 40 instances" in out
+    assert "FAIL eco_share 5.000% <5%  2 of 40 instances" in out
     assert not json.loads((tmp_path / "s.json").read_text())["passed"]
     assert run(monkeypatch, capsys, "--base", str(base), "--eco", str(eco), "--limit", "6")[0] == 0
 
