@@ -198,3 +198,5 @@ Records:
 * ``2026-12-22-partition-closure.rst``: both partitions rebuilt with the fanout bound and the ECO stage, their whole
   sign-off runs, the cache's slew and the row's outline
 * ``2026-12-22-top-grid.rst``: the supply vias over each partition and a hand estimate of the top's drop
+* ``2026-12-23-eco-change-count.rst``: the count of instances that the row's ECO changes, its rules, and its runs
+  on the row's final DEF, on edited copies below and above the 5% limit, and on the base flow's own repair
