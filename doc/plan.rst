@@ -580,6 +580,12 @@ wider than the estimate, so that it fills the east column with at most 12 um on 
 down to a multiple of 2.16 um, 224.64 um, which gives channels of 11.52 um and a die of 449.28 x 224.64 um. The
 cache stands in the middle of the 113 um east column, 10.8 um from the rows and from the die edge.
 
+These outlines were frozen at RTL freeze and are the die-area goals of the locked limits. The flow holds each
+partition's core at its frozen size (152.28 x 90.72 um for a row, 87.156 x 110.16 um for the cache) and lets a later
+RTL change raise the utilization inside it, up to a ceiling of 56% for a row and 58% for the cache, above which the
+floorplan stops. The row's registered key switch and ungated input register took it from 20,950 to 22,183 cells,
+about 53% of the frozen core.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
