@@ -78,7 +78,7 @@ build/$(1)/gplace.odb: build/$(1)/gplace.stamp
 
 build/$(1)/place.stamp: build/$(1)/gplace.odb FORCE
 	@$(STAMP) $$@ build/$(1)/gplace.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/place.tcl $(call SETUP,$(1)) \
-	  $$(BLOCK_VIEWS_$(1))
+	  $$(wildcard flow/$(1)/place.tcl) $$(BLOCK_VIEWS_$(1))
 
 build/$(1)/place.odb: build/$(1)/place.stamp
 	$$(call openroad_stage,$(1),place)

@@ -14,6 +14,7 @@ set macro_halo_y 1.08
 
 # PLACEMENT
 set place_density 0.6
+set channel_buffer_rows 32       ;# rows of the middle channel that the op bus buffers spread over
 
 # CHECKS
 set macro_orientations {sketch_row {R0 MX} flow_cache R0}

@@ -9,6 +9,10 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 repair_design
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+  spread_channel_buffers $channel_buffer_rows
+}
 detailed_placement
 estimate_parasitics -placement
 
