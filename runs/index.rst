@@ -179,6 +179,16 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - 0
      - 10,472
+   * - top, op bus buffers in channel rows (partitions of 88491b9)
+     - ``d86f381``
+     - ``hhm_top``
+     - clock tree, first global route without iterations
+     - -15.1
+     - -240.0
+     - -0.1
+     - 8,263 (37,846 before)
+     - not routed
+     - 100,926
 
 Records:
 
@@ -198,5 +208,7 @@ Records:
 * ``2026-12-22-partition-closure.rst``: both partitions rebuilt with the fanout bound and the ECO stage, their whole
   sign-off runs, the cache's slew and the row's outline
 * ``2026-12-22-top-grid.rst``: the supply vias over each partition and a hand estimate of the top's drop
+* ``2026-12-23-top-channel-congestion.rst``: the top's first global route, the op bus buffers along the middle
+  channel's edges, and their spread over its rows
 * ``2026-12-23-eco-change-count.rst``: the count of instances that the row's ECO changes, its rules, and its runs
   on the row's final DEF, on edited copies below and above the 5% limit, and on the base flow's own repair
