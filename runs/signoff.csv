@@ -1,16 +1,16 @@
 name,figure,value
-flow_cache,cell_area_um2,3603.18
+flow_cache,cell_area_um2,3600.95
 flow_cache,core_area_um2,9601.1
 flow_cache,die_area_um2,10472.2
 flow_cache,excepted_endpoints,0
 flow_cache,exceptions,2
-flow_cache,hold_slack_ns,0.010023
+flow_cache,hold_slack_ns,0.010592
 flow_cache,period_ns,0.943
-flow_cache,power_mw,86.2349
-flow_cache,setup_slack_ns,0.02277
-flow_cache,synth_cells,19778
+flow_cache,power_mw,86.3863
+flow_cache,setup_slack_ns,0.007373
+flow_cache,synth_cells,19846
 flow_cache,timed_endpoints,12986
-flow_cache,wire_length_um,251180
+flow_cache,wire_length_um,253121
 hhm_top,bench_cycles,18898
 hhm_top,bench_descriptors_per_cycle,1
 hhm_top,bench_mirror_latency_cycles,8
