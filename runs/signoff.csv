@@ -28,15 +28,15 @@ hhm_top,setup_slack_ns,0.01337
 hhm_top,synth_cells,16174
 hhm_top,timed_endpoints,18187
 hhm_top,wire_length_um,516144
-sketch_row,cell_area_um2,3379.78
-sketch_row,core_area_um2,14118.6
-sketch_row,die_area_um2,15201.5
+sketch_row,cell_area_um2,3382.72
+sketch_row,core_area_um2,13814.8
+sketch_row,die_area_um2,14883.3
 sketch_row,excepted_endpoints,0
 sketch_row,exceptions,2
-sketch_row,hold_slack_ns,0.008384
+sketch_row,hold_slack_ns,0.009305
 sketch_row,period_ns,0.943
-sketch_row,power_mw,152.929
-sketch_row,setup_slack_ns,0.014957
+sketch_row,power_mw,153.034
+sketch_row,setup_slack_ns,0.014932
 sketch_row,synth_cells,22183
 sketch_row,timed_endpoints,11272
-sketch_row,wire_length_um,255087
+sketch_row,wire_length_um,253668
