@@ -190,6 +190,27 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - not routed
      - 100,926
 
+   * - row at its frozen outline, whole sign-off (PASS)
+     - ``d86f381``
+     - ``sketch_row``
+     - ECO, GDS, whole sign-off
+     - +14.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 14,883
+   * - cache with array names, whole sign-off (PASS)
+     - ``d86f381``
+     - ``flow_cache``
+     - ECO, GDS, whole sign-off
+     - +7.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,472
+
 Records:
 
 * ``2026-12-21-first-synthesis.rst``: cells per level at the first synthesis, and the stash depth
@@ -210,5 +231,6 @@ Records:
 * ``2026-12-22-top-grid.rst``: the supply vias over each partition and a hand estimate of the top's drop
 * ``2026-12-23-top-channel-congestion.rst``: the top's first global route, the op bus buffers along the middle
   channel's edges, and their spread over its rows
+* ``2026-12-23-partition-signoff.rst``: both partitions at their frozen outlines, signed off whole
 * ``2026-12-23-eco-change-count.rst``: the count of instances that the row's ECO changes, its rules, and its runs
   on the row's final DEF, on edited copies below and above the 5% limit, and on the base flow's own repair
