@@ -12,14 +12,11 @@ The block has three levels: four hardened `sketch_row` partitions (16 two-port 1
 
 ![Placed top level](runs/hhm_top_place.png)
 
-The design is **not signed off**. In this pass both partitions were rebuilt with the row's input register change,
-the designed clock trees, a fanout bound and an ECO stage on extracted parasitics, and had a whole `signoff run`
-with `--record` (flow of `88491b9`, records of `c869284`, run record "Partition closure"). `flow_cache` is OPEN
-(open: rtl, the synthesis naming of one array), and `sketch_row` is OPEN (27 passed; open: goals), because the
-flow derived a 2.1% larger outline from the changed RTL. The top's new clock structure was judged at the clock-tree stage
-(run record "Clock structure"), but the top was not routed and signed off on the new partitions in this pass, so the
-top's figures below are still those of `d5808fb` on the earlier partitions. Each miss stands under "Open items" and
-in `signoff/pending`.
+The design is **not signed off**. Both partitions are: `sketch_row` and `flow_cache` each end SIGNOFF PASS (28
+passed) in a whole `signoff run` with `--record`, rebuilt from synthesis at their frozen outlines with the flow of
+`d86f381` (run record "Partitions signed off"). The top has not been signed off on these partitions: its global route
+on the new clock structure is slow (run record "Top middle channel congestion"), and its figures below are still those
+of `d5808fb`. Each miss stands under "Open items" and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -36,19 +33,19 @@ estimates.
 | placed setup WNS at SS, sketch_row | no worse than -47 ps (5% of the period) | +17.9 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, flow_cache | no worse than -47 ps | +59.7 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, hhm_top | no worse than -47 ps | -1.0 ps with scan, on the routed row's views | runs/2026-12-21-top-placement.rst, `b08ea90` |
-| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +15.0 / +8.4 ps, flow_cache +22.8 / +10.0 ps (flow `88491b9`); hhm_top +13.4 / +4.8 ps (`d5808fb`, earlier partitions) (setup / hold) | run records "Partition closure", "Top closure and second partition pass" |
+| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +14.9 / +9.3 ps, flow_cache +7.4 / +10.6 ps (flow `d86f381`); hhm_top +13.4 / +4.8 ps (`d5808fb`, earlier partitions) (setup / hold) | run records "Partitions signed off", "Top closure and second partition pass" |
 | flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup +6.5 ps at SS, hold +2.1 ps at FF, no failing endpoint | run record "Top closure and second partition pass", `d5808fb` |
-| synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 21,460 first, 20,950 now | runs/2026-12-21-first-synthesis.rst |
-| synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,818 at STASH_DEPTH 17 | runs/2026-12-21-first-synthesis.rst |
+| synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 21,460 first, 22,183 now (registered key switch) | run record "Partitions signed off" |
+| synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,846 at STASH_DEPTH 17 | run record "Partitions signed off" |
 | synthesised cells, hhm_top own logic | estimate 13,000, planned 26,000 | 15,846 | runs/2026-12-21-top-placement.rst |
-| starting utilization | sketch_row 52%, flow_cache 54% | 52.0%, 54.0% (`checks/targets`) | runs/2026-12-21-first-full-pass.rst |
+| starting utilization | sketch_row 52%, flow_cache 54% | 53.1% (missed, frozen outline), 53.9% (`checks/targets`, `d86f381`) | run record "Partitions signed off" |
 | top aspect and channels | 2:1, channels at most 12 um | 2.000:1, channels 10.76 to 11.54 um (`checks/targets`) | runs/2026-12-21-top-placement.rst |
-| SLVT share | at most 25% of cells | 0% row and cache at global placement, 1.7% top after the clock tree | runs/2026-12-21-first-full-pass.rst |
+| SLVT share | at most 25% of cells | row 0.7%, cache 0.6% of the final cells (`checks/targets` on the final databases, `d86f381`); top 1.7% after the clock tree (`d5808fb`) | run record "Partitions signed off" |
 | mutants | 26 of 30, 14 of 20 at every level | top 26 and 17, row 28 and 19, cache 30 and 17 | runs/2026-12-21-mutants.rst |
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 98.9% of branches (top bench); 100% in both partitions | `checks/coverage`, `2568846` |
 | routing | no overflow, no router violation | 0 and 0 at every level | run record "Top closure and second partition pass", `d5808fb` |
-| DRC | none | row 0, cache 0 (`88491b9`); top 1 (V1.S.2, open, `d5808fb`) | `runs/signoff.csv` |
-| IR drop | 1% in each partition, 2% at the top | row 0.36%, cache 0.33% (`88491b9`); top 10.66% (open, `d5808fb`), hand estimate 1.9% | run records "Partition closure", "Top power grid" |
+| DRC | none | row 0, cache 0 (`d86f381`); top 1 (V1.S.2, open, `d5808fb`) | `runs/signoff.csv` |
+| IR drop | 1% in each partition, 2% at the top | row 0.42%, cache 0.33% (`d86f381`); top 10.66% (open, `d5808fb`), hand estimate 1.9% | run records "Partitions signed off", "Top power grid" |
 | clock insertion and skew | 590 ps, 100 ps, flat through both levels | 601.1 ps and 227.8 ps at SS, 388.6 ps and 160.6 ps at FF (open, `d5808fb`); new structure at the clock-tree stage about 520 ps and 92 ps at SS, placement parasitics | run records "Top closure and second partition pass", "Clock structure" |
 
 ## Using the repository
@@ -99,39 +96,38 @@ join the limits:
 | level | die (um) | die area (um2) | core (um) | core area (um2) |
 |---|---|---|---|---|
 | `sketch_row` | 156.600 x 95.040 | 14,883.3 | 152.280 x 90.720 | 13,814.8 |
-
-The row's outline in the flow of `88491b9` is 159.948 x 95.040 um (15,201 um2), over its goal, because the flow
-derives it from the synthesised area (see "Open items").
 | `flow_cache` | 91.476 x 114.480 | 10,472.2 | 87.156 x 110.160 | 9,601.1 |
 | `hhm_top` | 449.280 x 224.640 | 100,926.3 | 444.960 x 220.320 | 98,033.6 |
+
+The flow holds each partition's core at this size (`frozen_core` in its setup) and lets the utilization follow the
+netlist, under a ceiling.
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure, and the run records give the causes. The partitions' figures are
-from the sign-off runs of the flow of `88491b9`, the top's from those of `d5808fb`.
+from the sign-off runs of the flow of `d86f381`, the top's from those of `d5808fb`.
 
-* `sketch_row` goals: die area 15,201 um2 against 14,883 um2. The flow derives the outline from the synthesised
-  area, and the RTL change (input register without a gate, registered key switch) added 1,233 cells. The outline
-  must be held at its frozen size.
-* `flow_cache` rtl: synthesis names the bits of the unpacked array `u_sweep.epoch_delay` bit first and names two
-  words after other signals, so sign-off pairs 62 registers wrongly. This is the project's synthesis, not the
-  command: mapping arrays to flops before generic synthesis names them as the RTL does, and the rtl check passed 7 of
-  7 on a trial synthesis of the cache. The change remaps the cache, so it waits for the next rebuild.
-* `hhm_top`: not rebuilt on the new partitions. Its new clock structure (three trials, run record "Clock structure")
-  reached the global route, which had not finished when this pass ended.
+* `sketch_row` starting utilization: 53.14% at floorplan against 52% +-0.5. The locked die-area goal holds the outline,
+  and the RTL change after freeze added 1,233 cells, so both can't hold.
+* `hhm_top`: not rebuilt and signed off on the new partitions. Its global route took over half an hour on the new
+  clock structure. The op bus buffers now spread over the middle channel's rows, which took the first pass's overflow
+  from 37,846 to 8,263 on a trial (run record "Top middle channel congestion"); the rest is the lookup key's way to
+  the cache, and the top's run time on the frozen rows is not yet known.
 * `hhm_top` ir: static drop of 10.66% on VDD and 10.33% on VSS at the middle of `u_row3`, against 2%, and a hand
-  estimate of about 1.9% (run record "Top power grid"). The reading of sign-off's node and segment files is next.
+  estimate of about 1.9% (run record "Top power grid"). The reading of sign-off's node and segment files needs a routed
+  top.
 * `hhm_top` clocks: port skew 78.4 ps at SS and one clock pin at 60.4 ps of slew at TT on the old structure.
 * `hhm_top` drc: one V1.S.2 marker at (394.37, 33.65) in the top's own logic, not analysed yet.
-* `hhm_top` levels: open while the partitions are open.
+* `hhm_top` levels: the top's levels check reads the partitions' verdicts, which now pass; it has not been rerun.
 * Flat clock tree (`checks/clock_tree`, own check): insertion 601.1 ps at SS and skew 227.8 ps at SS, 160.6 ps at FF
   on the old structure.
-* Own checks: the scan shift check simulates the chains of the placed database unless it is given a netlist, so
-  `make signoff` checks the placed chains, not the final ones. The clock-tree and flat-timing checks fail on a missing
-  input but have not yet been run on a complete input with a figure over its limit. The coverage bar is met by most single top-bench runs (run record "Own checks on
+* Own checks: `make signoff` now flushes the chains of the final netlists (`STAGE=final`); both chains of a routed row
+  shifted right. The clock-tree and flat-timing checks fail on a missing input but have not yet been run on a complete
+  input with a figure over its limit. The coverage bar is met by most single top-bench runs (run record "Own checks on
   bad inputs").
-* The aging ECO has its specification, review, RTL and bench patches, configurations and passing benches, but no
-  database ECO, hand-off views or release yet.
+* The aging ECO has its specification, review, RTL and bench patches, configurations, passing benches and the change
+  count (`checks/eco_changes`, run record "ECO change count on the row"), but no routed ECO database, hand-off views or release
+  yet.
 * The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
   epoch advance (the status register shows it), and an eviction chain that reaches eight moves loses its last entry
   until that flow crosses the threshold again.
