@@ -113,6 +113,7 @@ PICTURE_BLOCKS_hhm_top = $(PARTITIONS)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
+$(eval $(call abstract_rules,hhm_top))
 
 # CLOCK TREE, ROUTING AND GDS
 # Stages after placement run cts, groute, route and final, each saving build/LEVEL/STAGE.odb; final also
@@ -226,6 +227,26 @@ build/eco/patches.txt: build/eco/sources.stamp
 	    || { echo "eco-sources: $$patch does not apply to the frozen sources"; exit 1; }; \
 	done
 	@printf '%s\n' $(ECO_PATCHES) > $@
+
+# HAND-OFF VIEWS
+# One folder a design under build/handoff: the top's merged GDS, every level's final netlist and SPEF, the SDC of
+# every level and mode (the partitions' SDCs carry their port budgets), and the LEF and the Liberty views at SS,
+# TT and FF of each partition and of the top, which the abstract stage writes with the LEF. The ECO's set waits
+# for the ECO levels' own rules. A view that is missing stops the target; none is committed.
+HANDOFF_LIBS = $(foreach level,$(1),build/$(level)/$(level).lef)
+
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+
+handoff-base: build/hhm_top/final.gds $(call HANDOFF_LIBS,$(LEVELS))
+	$(PYTHON) flow/scripts/handoff.py --out build/handoff/base --top hhm_top \
+	  --level sketch_row=build/sketch_row --level flow_cache=build/flow_cache --level hhm_top=build/hhm_top \
+	  --sdc constraints --budgets doc/integration.rst
+
+handoff-eco:
+	$(PYTHON) flow/scripts/handoff.py --out build/handoff/eco --top hhm_top \
+	  --level sketch_row=build/sketch_row_eco --level flow_cache=build/flow_cache --level hhm_top=build/hhm_top_eco \
+	  --sdc constraints --budgets doc/integration.rst
 
 .PHONY: synth floorplan place final
 synth: $(foreach level,$(LEVELS),synth-$(level))

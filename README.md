@@ -71,10 +71,12 @@ command measures the rest. In the first pass detailed routing alone took about a
 
 Other targets: `make final` (every level to GDS), `make final-LEVEL`, `make place-LEVEL`, `make synth-LEVEL`,
 `make test-model`, `make bench`, `make check-floorplan LEVEL=...`, `make check-scan-shift LEVEL=...`,
-`make check-four-state`, `make check-eco-changes` (instances the ECO row changes, under 5%), `make eco-sources`
+`make check-four-state`, `make handoff` (the hand-off views of the base design and the ECO in `build/handoff/`; it stops
+on the first missing view, and so far only the partitions' views exist), `make check-eco-changes` (instances the ECO row changes, under 5%), `make eco-sources`
 (the ECO's patched sources in `build/eco/src`). Stages keep their databases in `build/LEVEL/` and rerun only when the
 content of one of their inputs changes. The top goes from detailed route through an ECO stage (extraction, repair of
-slews and hold on the extracted parasitics, and a detailed route of every signal net again) to its final stage.
+slews and hold on the extracted parasitics, and a detailed route of the changed nets, or of every signal net again
+when that stops) to its final stage.
 
 | folder | contents |
 |---|---|
