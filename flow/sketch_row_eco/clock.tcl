@@ -1,0 +1,1 @@
+source flow/sketch_row/clock.tcl
