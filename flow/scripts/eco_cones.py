@@ -1,0 +1,1088 @@
+import argparse
+import fnmatch
+import gzip
+import random
+import re
+import subprocess
+import sys
+import tempfile
+import time
+from collections import defaultdict
+from pathlib import Path
+
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+PATTERNS = []
+FOUND = []
+CONST0 = "1'b0"
+CONST1 = "1'b1"
+
+
+# LIBERTY
+# Only what the netlists need: each cell's pins, their directions, the output functions, and whether the
+# cell holds state. Functions in the kit use only ! * + and parentheses.
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.functions = {}
+        self.clocks = set()
+        self.state = False
+        self.table = None
+
+    def inputs(self):
+        return sorted(pin for pin, direction in self.directions.items() if direction == "input")
+
+    def outputs(self):
+        return sorted(pin for pin, direction in self.directions.items() if direction == "output")
+
+    def combinational(self):
+        return not self.state and self.outputs() and all(pin in self.functions for pin in self.outputs())
+
+
+def read_liberty(paths):
+    cells = {}
+    group = re.compile(r"^\s*(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
+    attribute = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        stack = []
+        cell = None
+        pin = None
+        with opener(path, "rt") as file:
+            for line in file:
+                match = group.match(line)
+                if match:
+                    kind, name = match.groups()
+                    stack.append(kind)
+                    stack += ["other"] * line[match.end():].count("{")
+                    if kind == "cell" and len(stack) == 2:
+                        cell = cells.setdefault(name, Cell(name))
+                    elif kind in ("pin", "bus") and cell is not None and len(stack) == 3:
+                        pin = name
+                    elif kind in ("ff", "latch", "statetable", "ff_bank", "latch_bank") and cell is not None:
+                        cell.state = True
+                    line = line[match.end():]
+                else:
+                    stack += ["other"] * line.count("{")
+                if cell is not None:
+                    match = attribute.match(line)
+                    if match:
+                        key, value = match.groups()
+                        value = value.strip()
+                        if key == "clock_gating_integrated_cell":
+                            cell.state = True
+                        elif pin is not None and len(stack) == 3:
+                            if key == "direction":
+                                cell.directions[pin] = value
+                            elif key == "function":
+                                cell.functions[pin] = value
+                            elif key == "clock" and value == "true":
+                                cell.clocks.add(pin)
+                for _ in range(line.count("}")):
+                    kind = stack.pop() if stack else None
+                    if kind == "cell":
+                        cell = None
+                    elif kind in ("pin", "bus") and len(stack) == 2:
+                        pin = None
+    return cells
+
+
+def compile_function(text, pins):
+    code = text
+    for pin in sorted(pins, key=len, reverse=True):
+        code = re.sub(rf"\b{re.escape(pin)}\b", f"v[{pin!r}]", code)
+    code = re.sub(r"(?<![\w'\]])1(?![\w'])", "MASK", code)
+    code = code.replace("!", "~").replace("*", "&").replace("+", "|")
+    return eval(f"lambda v: ({code}) & MASK", {"MASK": MASK})
+
+
+def prepare(cells):
+    for cell in cells.values():
+        if not cell.combinational():
+            continue
+        inputs = cell.inputs()
+        cell.evaluate = {pin: compile_function(cell.functions[pin], inputs) for pin in cell.outputs()}
+        # The truth table over the named inputs tells like functions apart from sizes and thresholds.
+        rows = 1 << len(inputs)
+        values = {}
+        for index, pin in enumerate(inputs):
+            word = 0
+            for row in range(rows):
+                if row >> index & 1:
+                    word |= 1 << row
+            values[pin] = word
+        row_mask = (1 << rows) - 1
+        cell.table = (tuple(inputs), tuple((pin, cell.evaluate[pin](values) & row_mask) for pin in cell.outputs()))
+        cell.groups = symmetric_groups(cell.table, len(inputs))
+
+
+# Inputs that can swap without changing any output, such as the two of a NAND2, form a group. Repair swaps
+# such pins, so the structural hash sorts what a group's pins see.
+def symmetric_groups(table, count):
+    parent = list(range(count))
+
+    def root(index):
+        while parent[index] != index:
+            index = parent[index]
+        return index
+
+    for first in range(count):
+        for second in range(first + 1, count):
+            if all(swapped(word, count, first, second) == word for _, word in table[1]):
+                parent[root(second)] = root(first)
+    groups = defaultdict(list)
+    for index in range(count):
+        groups[root(index)].append(index)
+    return [group for group in groups.values() if len(group) > 1]
+
+
+def swapped(word, count, first, second):
+    result = 0
+    for row in range(1 << count):
+        a = row >> first & 1
+        b = row >> second & 1
+        other = row & ~(1 << first) & ~(1 << second) | b << first | a << second
+        if word >> other & 1:
+            result |= 1 << row
+    return result
+
+
+def is_buffer(cell):
+    return cell.table is not None and len(cell.table[0]) == 1 and len(cell.table[1]) == 1 and cell.table[1][0][1] == 2
+
+
+# VERILOG
+# Structural netlists as Yosys and OpenROAD write them: one module, ports, wires, and cell instances with
+# named connections. Every connection is kept bit by bit, a bus pin's bits counted from its left end down.
+TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|(\d+'[bBhHdD][0-9a-fA-F_xXzZ]+)|(\d+)|([A-Za-z_$][\w$]*)|(.)", re.S)
+
+
+def tokens(text):
+    for match in TOKEN.finditer(text):
+        escaped, constant, number, name, symbol = match.groups()
+        if escaped:
+            yield ("name", escaped[1:])
+        elif constant:
+            yield ("const", constant)
+        elif number:
+            yield ("number", number)
+        elif name:
+            yield ("name", name)
+        elif symbol:
+            yield ("symbol", symbol)
+
+
+class Netlist:
+    def __init__(self, path):
+        self.ports = {}
+        self.cells = {}
+        self.ranges = {}
+        self.aliases = {}
+        self.read(path)
+
+    def read(self, path):
+        stream = list(tokens(Path(path).read_text()))
+        position = 0
+
+        def peek():
+            return stream[position] if position < len(stream) else (None, None)
+
+        def take(expected=None):
+            nonlocal position
+            token = stream[position]
+            position += 1
+            if expected is not None and token[1] != expected:
+                raise SyntaxError(f"{path}: expected {expected}, got {token[1]}")
+            return token
+
+        def bits(name):
+            if name in self.ranges:
+                high, low = self.ranges[name]
+                step = -1 if high >= low else 1
+                return [f"{name}[{index}]" for index in range(high, low + step, step)]
+            return [name]
+
+        def expression():
+            kind, value = take()
+            if value == "{":
+                result = []
+                while True:
+                    result += expression()
+                    if take()[1] == "}":
+                        return result
+            if kind == "const":
+                width, digits = value.split("'")
+                number = int(digits[1:].replace("_", ""), {"b": 2, "h": 16, "d": 10}[digits[0].lower()])
+                return [CONST1 if number >> index & 1 else CONST0 for index in reversed(range(int(width)))]
+            if peek()[1] == "[":
+                take("[")
+                high = int(take()[1])
+                low = high
+                if peek()[1] == ":":
+                    take(":")
+                    low = int(take()[1])
+                take("]")
+                step = -1 if high >= low else 1
+                return [f"{value}[{index}]" for index in range(high, low + step, step)]
+            return bits(value)
+
+        while position < len(stream):
+            kind, value = take()
+            if value == "module":
+                take()
+                while take()[1] != ";":
+                    pass
+            elif value in ("input", "output", "inout", "wire"):
+                width = None
+                if peek()[1] == "[":
+                    take("[")
+                    high = int(take()[1])
+                    take(":")
+                    low = int(take()[1])
+                    take("]")
+                    width = (high, low)
+                while True:
+                    name = take()[1]
+                    if width:
+                        self.ranges[name] = width
+                    if value != "wire":
+                        for bit in bits(name):
+                            self.ports[bit] = value
+                    if take()[1] == ";":
+                        break
+            elif value == "assign":
+                left = expression()
+                take("=")
+                right = expression()
+                take(";")
+                for target, source in zip(left, right):
+                    self.aliases[target] = source
+            elif value == "endmodule":
+                break
+            elif kind == "name":
+                master = value
+                instance = take()[1]
+                take("(")
+                pins = {}
+                while peek()[1] != ")":
+                    take(".")
+                    pin = take()[1]
+                    take("(")
+                    nets = expression() if peek()[1] != ")" else []
+                    take(")")
+                    if len(nets) == 1:
+                        pins[pin] = nets[0]
+                    else:
+                        for index, net in enumerate(nets):
+                            pins[f"{pin}[{len(nets) - 1 - index}]"] = net
+                    if peek()[1] == ",":
+                        take(",")
+                take(")")
+                take(";")
+                self.cells[instance] = (master, pins)
+
+    def resolve(self, net):
+        while net in self.aliases:
+            net = self.aliases[net]
+        return net
+
+
+# MODEL
+# A netlist is cut at every cell that holds state, at macros and at the ports. Their outputs are the
+# variables, keyed by instance and pin (or port), and their data inputs are the endpoints. Tie cells and the
+# held inputs give constants.
+class Model:
+    def __init__(self, netlist, library, holds, skip_ports, aliases):
+        self.netlist = netlist
+        self.library = library
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.variables = {}
+        self.endpoints = {}
+        self.gates = {}
+        self.holds = holds
+        self.aliases = aliases
+        for port, direction in netlist.ports.items():
+            net = netlist.resolve(port)
+            if direction == "input":
+                self.driver[net] = ("port", port)
+                if port in holds:
+                    self.variables[net] = f"const:{holds[port]}"
+                else:
+                    self.variables[net] = f"port:{port}"
+            elif direction == "output" and not any(fnmatch.fnmatchcase(port, skip) for skip in skip_ports):
+                self.endpoints[f"port:{port}"] = net
+                self.loads[net].append(("port", port))
+            elif direction == "output":
+                self.loads[net].append(("port", port))
+        for instance, (master, pins) in netlist.cells.items():
+            cell = library.get(master)
+            if cell is None and not pins:
+                continue
+            if cell is None:
+                raise SystemExit(f"no Liberty cell {master} for {instance}")
+            key = self.reference(instance)
+            for pin, net in pins.items():
+                net = netlist.resolve(net)
+                direction = cell.directions.get(pin, cell.directions.get(pin.split("[")[0]))
+                if direction == "output":
+                    if net in self.driver and net not in (CONST0, CONST1):
+                        raise SystemExit(f"net {net} has two drivers")
+                    self.driver[net] = (instance, pin)
+                    if not cell.combinational():
+                        self.variables[net] = f"{key}/{pin}"
+                elif direction == "input":
+                    self.loads[net].append((instance, pin))
+                    base = pin.split("[")[0]
+                    if not cell.combinational() and base not in cell.clocks and pin not in cell.clocks:
+                        self.endpoints[f"{instance}/{pin}"] = net
+            if cell.combinational():
+                self.gates[instance] = cell
+
+    def reference(self, instance):
+        for pattern in self.aliases:
+            instance = re.sub(pattern + "$", "", instance)
+        return instance
+
+    def reference_key(self, key):
+        if key.startswith("port:"):
+            return key
+        instance, pin = key.rsplit("/", 1)
+        return f"{self.reference(instance)}/{pin}"
+
+    def pin_net(self, instance, pin):
+        return self.netlist.resolve(self.netlist.cells[instance][1][pin])
+
+    def signatures(self, seed_values):
+        signature = {CONST0: 0, CONST1: MASK}
+        for net, key in self.variables.items():
+            if key.startswith("const:"):
+                signature[net] = MASK if key.endswith("1") else 0
+            else:
+                signature[net] = seed_values(key)
+        for instance in self.order():
+            master, pins = self.netlist.cells[instance]
+            cell = self.gates[instance]
+            values = {pin: signature.get(self.netlist.resolve(pins.get(pin, CONST0)), 0) for pin in cell.inputs()}
+            for pin in cell.outputs():
+                if pin in pins:
+                    signature[self.netlist.resolve(pins[pin])] = cell.evaluate[pin](values)
+        self.signature = signature
+        return signature
+
+    # Nets get numbers that are equal where the logic is the same gate for gate, buffers passed through and
+    # sizes, thresholds and swaps of like pins left out. Equal numbers therefore prove equal functions.
+    def strash(self, numbers):
+        node = {CONST0: numbers.setdefault(("const", 0), len(numbers)),
+                CONST1: numbers.setdefault(("const", 1), len(numbers))}
+        for net, key in self.variables.items():
+            node[net] = numbers.setdefault(("var", key), len(numbers))
+        for instance in self.order():
+            master, pins = self.netlist.cells[instance]
+            cell = self.gates[instance]
+            inputs = [node.get(self.netlist.resolve(pins.get(pin, CONST0)), -1) for pin in cell.inputs()]
+            if is_buffer(cell):
+                for pin in cell.outputs():
+                    if pin in pins:
+                        node[self.netlist.resolve(pins[pin])] = inputs[0]
+                continue
+            for group in cell.groups:
+                ordered = sorted(inputs[index] for index in group)
+                for index, value in zip(group, ordered):
+                    inputs[index] = value
+            for pin in cell.outputs():
+                if pin in pins:
+                    key = (cell.table, pin, tuple(inputs))
+                    node[self.netlist.resolve(pins[pin])] = numbers.setdefault(key, len(numbers))
+        self.node = node
+        return node
+
+    def order(self):
+        done = set()
+        result = []
+        for start in self.gates:
+            if start in done:
+                continue
+            stack = [(start, False)]
+            while stack:
+                instance, expanded = stack.pop()
+                if expanded:
+                    result.append(instance)
+                    continue
+                if instance in done:
+                    continue
+                done.add(instance)
+                stack.append((instance, True))
+                pins = self.netlist.cells[instance][1]
+                for pin in self.gates[instance].inputs():
+                    driver = self.driver.get(self.netlist.resolve(pins.get(pin, CONST0)))
+                    if driver and driver[0] in self.gates and driver[0] not in done:
+                        stack.append((driver[0], False))
+        return result
+
+    # The gates in the cones of some nets, back to the variables.
+    def cone(self, nets):
+        gates = set()
+        stack = list(nets)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = self.driver.get(net)
+            if driver and driver[0] in self.gates and net not in self.variables:
+                gates.add(driver[0])
+                pins = self.netlist.cells[driver[0]][1]
+                for pin in self.gates[driver[0]].inputs():
+                    stack.append(self.netlist.resolve(pins.get(pin, CONST0)))
+        return gates
+
+
+# Half of the patterns are uniform, a quarter mostly ones and a quarter mostly zeros, so that long carries
+# and wide compares, which differ on few patterns, are reached too.
+# The counterexamples of earlier proofs follow as patterns of their own.
+def seeded(key):
+    source = random.Random(f"eco:{key}")
+    quarter = 4096
+    words = [source.getrandbits(quarter) for _ in range(8)]
+    ones = words[2] | words[3] | words[4]
+    zeros = words[5] & words[6] & words[7]
+    value = words[0] | words[1] << quarter | ones << 2 * quarter | zeros << 3 * quarter
+    for index, pattern in enumerate(PATTERNS):
+        if key in pattern:
+            value |= 1 << (4 * quarter + index)
+    return value
+
+
+def use_patterns(patterns):
+    global WIDTH, MASK
+    PATTERNS[:] = patterns
+    WIDTH = 16384 + len(patterns)
+    MASK = (1 << WIDTH) - 1
+
+
+# FORMAL CHECK
+# Endpoints that simulate alike are proved with ABC's cec on the two cones, written as BLIF with the
+# variables and endpoints numbered alike on both sides. A failed proof is split in halves until each
+# differing endpoint stands alone.
+def write_blif(model, endpoints, names, path):
+    nets = [model.endpoints[key] for key, _ in endpoints]
+    gates = set()
+    stack = list(nets)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in model.variables:
+            continue
+        driver = model.driver.get(net)
+        if driver and driver[0] in model.gates:
+            gates.add(driver[0])
+            pins = model.netlist.cells[driver[0]][1]
+            for pin in model.gates[driver[0]].inputs():
+                stack.append(model.netlist.resolve(pins.get(pin, CONST0)))
+    local = {}
+
+    def net_name(net):
+        if net in (CONST0, CONST1):
+            return "c1" if net == CONST1 else "c0"
+        key = model.variables.get(net)
+        if key is not None:
+            if key.startswith("const:"):
+                return "c1" if key.endswith("1") else "c0"
+            return names[key]
+        if net not in local:
+            local[net] = f"n{len(local)}"
+        return local[net]
+
+    lines = [".model cones", ".inputs " + " ".join(sorted(names.values())),
+             ".outputs " + " ".join(output for _, output in endpoints), ".names c0", ".names c1", "1"]
+    for instance in sorted(gates):
+        cell = model.gates[instance]
+        pins = model.netlist.cells[instance][1]
+        inputs_of = cell.inputs()
+        for pin, table in cell.table[1]:
+            if pin not in pins:
+                continue
+            connected = [net_name(model.netlist.resolve(pins.get(name, CONST0))) for name in inputs_of]
+            lines.append(".names " + " ".join(connected + [net_name(model.netlist.resolve(pins[pin]))]))
+            for row in range(1 << len(inputs_of)):
+                if table >> row & 1:
+                    lines.append("".join("1" if row >> index & 1 else "0" for index in range(len(inputs_of))) + " 1")
+    for key, output in endpoints:
+        lines.append(f".names {net_name(model.endpoints[key])} {output}")
+        lines.append("1 1")
+    lines.append(".end")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+# Endpoints go to ABC in groups of similar names, each with its own share of time, so that a group with hard
+# cones (the key hash) leaves the others their proof.
+def prove(gold, revised, pairs, abc, folder, seconds, group=64):
+    deadline = time.time() + seconds
+    differs = []
+    groups = [pairs[index:index + group] for index in range(0, len(pairs), group)]
+    for number, members in enumerate(groups):
+        share = (deadline - time.time()) / (len(groups) - number)
+        differs += prove_group(gold, revised, members, abc, folder, max(share, 5.0))
+    return differs
+
+
+def prove_group(gold, revised, pairs, abc, folder, seconds):
+    if not pairs:
+        return []
+    names = {}
+    for key in sorted({key for model in (gold, revised) for key in model.variables.values()
+                       if not key.startswith("const:")}):
+        names[key] = f"v{len(names)}"
+    deadline = time.time() + seconds
+    differs = []
+    rounds = 0
+    while pairs:
+        if time.time() > deadline:
+            differs += [(pair[1], "undecided") for pair in pairs]
+            break
+        rounds += 1
+        files = {}
+        for side, model, index in (("gold", gold, 0), ("revised", revised, 1)):
+            blif = Path(folder) / f"{side}.blif"
+            write_blif(model, [(pair[index], f"e{position}") for position, pair in enumerate(pairs)], names, blif)
+            files[side] = Path(folder) / f"{side}.aig"
+            subprocess.run([abc, "-c", f"read_blif {blif}; strash; write_aiger {files[side]}"],
+                           capture_output=True, text=True, check=True)
+        result = subprocess.run([abc, "-c", f"&r {files['gold']}; &cec -T {max(10, int(deadline - time.time()))} {files['revised']}"],
+                                capture_output=True, text=True)
+        text = result.stdout + result.stderr
+        if "Networks are equivalent" in text:
+            break
+        if "NOT EQUIVALENT" not in text:
+            differs += [(pair[1], "undecided") for pair in pairs]
+            break
+        match = re.search(r"zero-based number (\d+)|Output (\d+) trivially differs", text)
+        if not match:
+            raise SystemExit(f"ABC gave no failing output:\n{text}")
+        first = int(match.group(1) or match.group(2))
+        failing = {first}
+        pattern = re.search(r"INPUT: a = (\d+)'h([0-9A-Fa-f]+)", text)
+        # The counterexample is simulated on both sides, so that every endpoint that it tells apart goes at
+        # once. Its bit order is taken from whichever reading shows the failing output.
+        if pattern:
+            bits = int(pattern.group(2), 16)
+            count = int(pattern.group(1))
+            inputs = sorted(names.values())
+            by_name = {name: key for key, name in names.items()}
+            for reading in (lambda index: index, lambda index: count - 1 - index):
+                values = {by_name[name]: (MASK if bits >> reading(index) & 1 else 0)
+                          for index, name in enumerate(inputs)}
+                gold.signatures(lambda key: values.get(key, 0))
+                revised.signatures(lambda key: values.get(key, 0))
+                caught = {index for index, pair in enumerate(pairs) if gold.signature[gold.endpoints[pair[0]]]
+                          != revised.signature[revised.endpoints[pair[1]]]}
+                if first in caught:
+                    failing = caught
+                    FOUND.append({key for key, value in values.items() if value})
+                    break
+        differs += [(pairs[index][1], "proof") for index in sorted(failing)]
+        pairs = [pair for index, pair in enumerate(pairs) if index not in failing]
+    return differs
+
+
+def compare(gold, revised, abc, seconds):
+    gold.signatures(seeded)
+    revised.signatures(seeded)
+    numbers = {}
+    gold.strash(numbers)
+    revised.strash(numbers)
+    differs = []
+    pairs = []
+    matched = set()
+    same = 0
+    gold_signature = gold.signature
+    revised_signature = revised.signature
+    for key in sorted(revised.endpoints):
+        reference = revised.reference_key(key)
+        if reference not in gold.endpoints:
+            continue
+        matched.add(reference)
+        gold_net = gold.endpoints[reference]
+        revised_net = revised.endpoints[key]
+        if gold_signature[gold_net] != revised_signature[revised_net]:
+            differs.append((key, "simulation"))
+        elif gold.node[gold_net] == revised.node[revised_net]:
+            same += 1
+        else:
+            pairs.append((reference, key, None, f"e{len(pairs)}"))
+    missing = sorted(set(gold.endpoints) - matched)
+    with tempfile.TemporaryDirectory() as folder:
+        differs += prove(gold, revised, pairs, abc, folder, seconds)
+    return same, len(pairs), sorted(differs), missing
+
+
+# PATCH
+# Each changed endpoint asks for the new netlist's function at its pin. A demand is met where the database
+# already has that function; otherwise the database's driver is kept if it is a buffer or a gate of the same
+# function as the new netlist's driver (its inputs then carry the demand further back), and where neither
+# holds, the pin is moved to logic copied from the new netlist. A kept gate changes its function, so every
+# load of its output must carry a demand for the new function, or the gate is barred and the search runs
+# again.
+class Patch:
+    def __init__(self, start, eco, places, spares, reach, prefix):
+        self.start = start
+        self.eco = eco
+        self.places = places
+        self.spares = spares
+        self.reach = reach
+        self.prefix = prefix
+        self.by_signature = defaultdict(list)
+        for net, value in start.signature.items():
+            if net in (CONST0, CONST1) or value in (0, MASK):
+                continue
+            driver = start.driver.get(net)
+            if driver is None:
+                continue
+            if driver[0] in spares:
+                continue
+            self.by_signature[value].append(net)
+
+    def search(self, endpoints, barred):
+        demands = {}
+        kept = {}
+        moves = {}
+        conflicts = set()
+        stack = [((instance, pin), self.eco.endpoints[reference]) for reference, instance, pin in endpoints]
+        while stack:
+            load, eco_net = stack.pop()
+            wanted = self.eco.signature[eco_net]
+            if load in demands:
+                if self.eco.signature[demands[load]] != wanted and load[0] != "port":
+                    conflicts.add(load[0])
+                continue
+            demands[load] = eco_net
+            net = self.start_net(load)
+            if self.start.signature.get(net) == wanted:
+                continue
+            driver = self.start.driver.get(net)
+            eco_driver = self.eco.driver.get(eco_net)
+            gate = driver[0] if driver and driver[0] in self.start.gates and net not in self.start.variables else None
+            eco_gate = eco_driver[0] if eco_driver and eco_driver[0] in self.eco.gates \
+                and eco_net not in self.eco.variables else None
+            if gate and gate not in barred and is_buffer(self.start.gates[gate]):
+                if self.keep(kept, gate, wanted, conflicts):
+                    cell = self.start.gates[gate]
+                    stack.append(((gate, cell.inputs()[0]), eco_net))
+                continue
+            if eco_gate and is_buffer(self.eco.gates[eco_gate]):
+                del demands[load]
+                stack.append((load, self.eco.pin_net(eco_gate, self.eco.gates[eco_gate].inputs()[0])))
+                continue
+            if gate and eco_gate and gate not in barred and \
+                    self.start.gates[gate].table == self.eco.gates[eco_gate].table and \
+                    len(self.start.gates[gate].outputs()) == 1:
+                if self.keep(kept, gate, wanted, conflicts):
+                    for pin in self.start.gates[gate].inputs():
+                        stack.append(((gate, pin), self.eco.pin_net(eco_gate, pin)))
+                continue
+            moves[load] = eco_net
+        return demands, kept, moves, conflicts
+
+    def keep(self, kept, gate, wanted, conflicts):
+        if gate in kept:
+            if kept[gate] != wanted:
+                conflicts.add(gate)
+            return False
+        kept[gate] = wanted
+        return True
+
+    def start_net(self, load):
+        if load[0] == "port":
+            return self.start.netlist.resolve(load[1])
+        return self.start.pin_net(*load)
+
+    def solve(self, endpoints):
+        barred = set()
+        for _ in range(200):
+            demands, kept, moves, conflicts = self.search(endpoints, barred)
+            bad = set(conflicts)
+            for gate, wanted in kept.items():
+                output = self.start.pin_net(gate, self.start.gates[gate].outputs()[0])
+                for load in self.start.loads.get(output, []):
+                    if load not in demands or self.eco.signature[demands[load]] != wanted:
+                        bad.add(gate)
+                        break
+            if not bad - barred:
+                return demands, kept, moves
+            barred |= bad
+        raise SystemExit("the patch search did not settle in 200 rounds")
+
+    def place_of(self, instance):
+        return self.places.get(instance)
+
+    def build(self, moves, kept):
+        changed = {self.start.pin_net(gate, self.start.gates[gate].outputs()[0]) for gate in kept}
+        self.changed = changed
+        self.new_cells = {}
+        self.new_nets = {}
+        self.reused = {}
+        self.ties = {}
+        memo = {}
+        connections = {}
+        names = set(self.start.netlist.cells) | set(self.start.driver) | set(self.start.loads)
+        counter = [0]
+
+        def fresh(kind):
+            while True:
+                counter[0] += 1
+                name = f"{self.prefix}{kind}{counter[0]}"
+                if name not in names:
+                    names.add(name)
+                    return name
+
+        def make(eco_net, anchor):
+            if eco_net in memo:
+                return memo[eco_net]
+            value = self.eco.signature[eco_net]
+            if value in (0, MASK):
+                cell = fresh("tie_")
+                net = fresh("net_")
+                self.new_cells[cell] = ("tie", 1 if value else 0, {"out": net}, anchor)
+                self.new_nets[net] = cell
+                memo[eco_net] = net
+                return net
+            candidates = [net for net in self.by_signature.get(value, []) if net not in changed]
+            if candidates:
+                net = min(candidates, key=lambda candidate: self.distance(self.net_place(candidate), anchor))
+                self.reused[eco_net] = net
+                memo[eco_net] = net
+                return net
+            driver = self.eco.driver.get(eco_net)
+            if driver is None or driver[0] not in self.eco.gates or eco_net in self.eco.variables:
+                raise SystemExit(f"no database net for {self.eco.variables.get(eco_net, eco_net)}")
+            gate = driver[0]
+            master, pins = self.eco.netlist.cells[gate]
+            cell = self.eco.gates[gate]
+            name = fresh("")
+            net = fresh("net_")
+            memo[eco_net] = net
+            wiring = {driver[1]: net}
+            for pin in cell.inputs():
+                wiring[pin] = make(self.eco.pin_net(gate, pin), anchor)
+            self.new_cells[name] = (master, gate, wiring, anchor)
+            self.new_nets[net] = name
+            return net
+
+        for load, eco_net in sorted(moves.items()):
+            anchor = self.place_of(load[0]) if load[0] != "port" else None
+            connections[load] = make(eco_net, anchor or self.default_anchor())
+        self.connections = connections
+
+    def default_anchor(self):
+        spots = [self.places[name] for name in self.spares if name in self.places]
+        if not spots:
+            return (0, 0)
+        return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+
+    def net_place(self, net):
+        driver = self.start.driver.get(net)
+        if driver and driver[0] != "port" and driver[0] in self.places:
+            return self.places[driver[0]]
+        return None
+
+    @staticmethod
+    def distance(a, b):
+        if a is None or b is None:
+            return 1e18
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    # New cells settle at the mean place of the pins on their nets, and each then takes the nearest free
+    # spare of the same function within reach.
+    def settle(self):
+        where = {name: cell[3] for name, cell in self.new_cells.items()}
+        net_pins = defaultdict(list)
+        for name, (_, _, wiring, _) in self.new_cells.items():
+            for net in wiring.values():
+                net_pins[net].append(name)
+        for load, net in self.connections.items():
+            if load[0] != "port" and load[0] in self.places:
+                net_pins[net].append(("fixed", self.places[load[0]]))
+        for net in net_pins:
+            if net not in self.new_nets:
+                place = self.net_place(net)
+                if place:
+                    net_pins[net].append(("fixed", place))
+        for _ in range(20):
+            for name, (_, _, wiring, _) in self.new_cells.items():
+                points = []
+                for net in wiring.values():
+                    for member in net_pins[net]:
+                        if member == name:
+                            continue
+                        points.append(member[1] if isinstance(member, tuple) else where[member])
+                if points:
+                    where[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        self.where = where
+
+        self.spare_of = {}
+        free = {}
+        for spare in self.spares:
+            master = self.start.netlist.cells[spare][0]
+            cell = self.start.library[master]
+            if cell.table is not None and spare in self.places:
+                free[spare] = cell.table
+        options = []
+        for name, (master, _, _, _) in self.new_cells.items():
+            if master == "tie":
+                continue
+            table = self.eco.library[master].table
+            for spare, spare_table in free.items():
+                if spare_table == table:
+                    gap = self.distance(where[name], self.places[spare])
+                    if gap <= self.reach:
+                        options.append((gap, name, spare))
+        taken = set()
+        for gap, name, spare in sorted(options):
+            if name in self.spare_of or spare in taken:
+                continue
+            self.spare_of[name] = spare
+            taken.add(spare)
+
+    # Gates whose outputs lose every load, once the pins have moved, are removed back to the registers.
+    def sweep(self):
+        loads = defaultdict(set)
+        for net, pins in self.start.loads.items():
+            loads[net] = set(pins)
+        stack = []
+        for load, net in self.connections.items():
+            old = self.start_net(load)
+            loads[old].discard(load)
+            stack.append(old)
+        for name, (_, _, wiring, _) in self.new_cells.items():
+            for net in wiring.values():
+                if net not in self.new_nets:
+                    loads[net].add((name, "in"))
+        spares = set(self.spares)
+        dead = []
+        gone = set()
+        while stack:
+            net = stack.pop()
+            if loads[net]:
+                continue
+            driver = self.start.driver.get(net)
+            if not driver or driver[0] not in self.start.gates or driver[0] in spares or driver[0] in gone:
+                continue
+            gate = driver[0]
+            cell = self.start.gates[gate]
+            outputs = [self.start.pin_net(gate, pin) for pin in cell.outputs()
+                       if pin in self.start.netlist.cells[gate][1]]
+            if any(loads[output] for output in outputs):
+                continue
+            gone.add(gate)
+            dead.append(gate)
+            for pin in cell.inputs():
+                if pin in self.start.netlist.cells[gate][1]:
+                    inner = self.start.pin_net(gate, pin)
+                    loads[inner].discard((gate, pin))
+                    stack.append(inner)
+        self.dead = dead
+
+    def write(self, path, tie_low, tie_high):
+        lines = []
+        for net in sorted(self.new_nets):
+            lines.append(f"eco_net {braced(net)}")
+        for name, (master, origin, wiring, _) in sorted(self.new_cells.items()):
+            x, y = self.where[name]
+            if master == "tie":
+                cell_master = tie_high if origin else tie_low
+                pin = "H" if origin else "L"
+                lines.append(f"eco_cell {braced(name)} {cell_master} {round(x)} {round(y)}")
+                lines.append(f"eco_connect {braced(name)} {pin} {braced(wiring['out'])}")
+                continue
+            target = name
+            if name in self.spare_of:
+                target = self.spare_of[name]
+                lines.append(f"eco_spare {braced(target)}")
+            else:
+                lines.append(f"eco_cell {braced(name)} {master} {round(x)} {round(y)}")
+            for pin, net in sorted(wiring.items()):
+                lines.append(f"eco_connect {braced(target)} {pin} {braced(net)}")
+        for (instance, pin), net in sorted(self.connections.items()):
+            if instance == "port":
+                raise SystemExit(f"output port {pin} would need its net changed")
+            lines.append(f"eco_move {braced(instance)} {pin} {braced(net)}")
+        for gate in self.dead:
+            lines.append(f"eco_remove {braced(gate)}")
+        Path(path).write_text("\n".join(lines) + "\n")
+
+
+def changed_keys(path):
+    return {line.split()[1] for line in Path(path).read_text().splitlines() if line.startswith("changed ")}
+
+
+# The patched netlist is held to the start one on every endpoint that the change leaves alone, scan pins
+# included, and to the new netlist on the changed ones. Any endpoint that is not proved fails the stage.
+def verify(gold, start, patched, changed, args):
+    for model in (gold, start, patched):
+        model.signatures(seeded)
+    numbers = {}
+    for model in (gold, start, patched):
+        model.strash(numbers)
+    to_gold = []
+    to_start = []
+    failed = []
+    same = 0
+    for key in sorted(patched.endpoints):
+        reference = patched.reference_key(key)
+        net = patched.endpoints[key]
+        if reference in changed:
+            other, other_key, pairs = gold, reference, to_gold
+        elif key in start.endpoints:
+            other, other_key, pairs = start, key, to_start
+        else:
+            failed.append((key, "new endpoint"))
+            continue
+        other_net = other.endpoints[other_key]
+        if other.signature[other_net] != patched.signature[net]:
+            failed.append((key, "simulation"))
+        elif other.node[other_net] == patched.node[net]:
+            same += 1
+        else:
+            pairs.append((other_key, key, None, f"e{len(pairs)}"))
+    missing = [key for key in start.endpoints if key not in patched.endpoints]
+    failed += [(key, "missing") for key in missing]
+    with tempfile.TemporaryDirectory() as folder:
+        failed += prove(gold, patched, to_gold, args.abc, folder, args.proof_seconds / 2)
+        failed += prove(start, patched, to_start, args.abc, folder, args.proof_seconds / 2)
+    lines = [f"endpoints {len(patched.endpoints)} same {same} proved {len(to_gold) + len(to_start)} "
+             f"failed {len(failed)}"]
+    lines += [f"failed {key} {how}" for key, how in sorted(failed)]
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print(lines[0])
+    if failed:
+        sys.exit(f"the patched netlist differs from the wanted one at {len(failed)} endpoints, see {args.report}")
+
+
+def braced(name):
+    return "{" + name + "}"
+
+
+def read_places(path):
+    places = {}
+    masters = {}
+    for line in Path(path).read_text().splitlines():
+        name, master, x, y = line.rsplit(" ", 3)
+        places[name] = (float(x), float(y))
+        masters[name] = master
+    return places, masters
+
+
+def load(path, library, args):
+    return Model(Netlist(path), library, dict(hold.split("=") for hold in args.hold), args.skip_port, args.alias)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=["compare", "patch", "verify"])
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--gold", required=True, help="netlist whose functions are wanted")
+    parser.add_argument("--revised", help="netlist compared with the gold one")
+    parser.add_argument("--start", help="netlist of the database that the patch starts from")
+    parser.add_argument("--changed", help="endpoint report of a compare run")
+    parser.add_argument("--places", help="instance, master and centre of every placed cell")
+    parser.add_argument("--spare", action="append", default=[], help="name pattern of spare gates")
+    parser.add_argument("--reach", type=float, default=30000.0, help="farthest spare from a new cell (dbu)")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_L")
+    parser.add_argument("--tie-high", default="TIEHIx1_ASAP7_75t_L")
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in functional mode")
+    parser.add_argument("--skip-port", action="append", default=[])
+    parser.add_argument("--alias", action="append", default=[], help="suffix of an instance copied by the flow")
+    parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--proof-seconds", type=float, default=600.0)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--out")
+    args = parser.parse_args()
+
+    if args.changed:
+        use_patterns([set(line.split()[1:]) for line in Path(args.changed).read_text().splitlines()
+                      if line.startswith("pattern ")])
+    library = read_liberty(args.liberty)
+    prepare(library)
+    gold = load(args.gold, library, args)
+
+    if args.command == "compare":
+        revised = load(args.revised, library, args)
+        same, proved, differs, missing = compare(gold, revised, args.abc, args.proof_seconds)
+        undecided = [key for key, how in differs if how == "undecided"]
+        differs = [(key, how) for key, how in differs if how != "undecided"]
+        proved -= sum(1 for _, how in differs if how == "proof") + len(undecided)
+        lines = [f"endpoints {len(revised.endpoints)} same {same} proved {proved} changed {len(differs)} "
+                 f"undecided {len(undecided)} missing {len(missing)}"]
+        lines += [f"changed {key} {how}" for key, how in differs]
+        lines += [f"undecided {key}" for key in undecided]
+        lines += ["pattern " + " ".join(sorted(pattern)) for pattern in FOUND]
+        lines += [f"missing {key}" for key in missing]
+        Path(args.report).write_text("\n".join(lines) + "\n")
+        print(lines[0])
+        return
+
+    if args.command == "verify":
+        verify(gold, load(args.start, library, args), load(args.revised, library, args), changed_keys(args.changed),
+               args)
+        return
+
+    start = load(args.start, library, args)
+    start.signatures(seeded)
+    gold.signatures(seeded)
+    places, masters = read_places(args.places)
+    spares = [name for name in start.netlist.cells
+              if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare)]
+    spares = [name for name in spares if library[start.netlist.cells[name][0]].table is not None
+              and not start.netlist.cells[name][0].startswith("TIE")]
+    copies = defaultdict(list)
+    for name in start.netlist.cells:
+        copies[start.reference(name)].append(name)
+    endpoints = []
+    for line in Path(args.changed).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "changed":
+            key = words[1]
+            if key.startswith("port:"):
+                endpoints.append((key, "port", key[5:]))
+                continue
+            instance, pin = key.rsplit("/", 1)
+            targets = copies.get(instance, [])
+            if not targets:
+                raise SystemExit(f"no instance {instance} in the database")
+            for target in targets:
+                endpoints.append((key, target, pin))
+    patch = Patch(start, gold, places, spares, args.reach, args.prefix)
+    demands, kept, moves = patch.solve(endpoints)
+    patch.build(moves, kept)
+    patch.settle()
+    patch.sweep()
+    patch.write(args.out, args.tie_low, args.tie_high)
+    new = sum(1 for name in patch.new_cells if name not in patch.spare_of)
+    lines = [
+        f"changed endpoints {len(endpoints)}",
+        f"kept gates {len(kept)}",
+        f"moved pins {len(moves)}",
+        f"reused nets {len(set(patch.reused.values()))}",
+        f"logic cells {len(patch.new_cells)}",
+        f"spares taken {len(patch.spare_of)}",
+        f"new cells {new}",
+        f"removed cells {len(patch.dead)}",
+    ]
+    by_master = defaultdict(int)
+    for name, (master, _, _, _) in patch.new_cells.items():
+        by_master[(master, name in patch.spare_of)] += 1
+    for (master, spare), number in sorted(by_master.items()):
+        lines.append(f"  {number:5d} {master} {'spare' if spare else 'new'}")
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
