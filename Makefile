@@ -23,7 +23,7 @@ RTL := rtl/hhm_pkg.sv $(filter-out rtl/hhm_pkg.sv rtl/fakeregfile_128x64.sv,$(so
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 STAMP = $(PYTHON) flow/scripts/stamp.py
 FLOW_LIB := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl
-SDC = constraints/$(1)_func.sdc
+SDC = $(or $(SDC_$(1)),constraints/$(1)_func.sdc)
 SETUP = flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
 # Runs a stage in OpenROAD and adds its run time to build/LEVEL/logs/times.txt. A fourth argument adds
@@ -226,6 +226,82 @@ build/eco/patches.txt: build/eco/sources.stamp
 	    || { echo "eco-sources: $$patch does not apply to the frozen sources"; exit 1; }; \
 	done
 	@printf '%s\n' $(ECO_PATCHES) > $@
+
+# AGING ECO ON THE ROUTED ROW
+# The level sketch_row_eco synthesises the patched sources with the row's own settings, so that registers
+# keep their names, and brings the change into the row's signed-off database instead of building a new one.
+# Its stages: eco_compare (changed endpoints), eco_patch (logic, placement and global route of the changed
+# nets), eco_reroute (their detailed route), the shared eco_extract and eco repair, eco_reroute again, and
+# the shared final stage. Run it with the base's files held, for example
+#   make eco-sketch_row_eco -o build/sketch_row/final.odb -o build/sketch_row/synth.v
+ECO_RTL = $(addprefix build/eco/src/,$(RTL))
+ECO_SETUP := flow/sketch_row_eco/setup.tcl flow/sketch_row_eco/clock.tcl $(call SETUP,sketch_row)
+ECO_BUILD := build/sketch_row_eco
+SDC_sketch_row_eco = $(call SDC,sketch_row)
+
+.PHONY: synth-sketch_row_eco eco-sketch_row_eco
+synth-sketch_row_eco: $(ECO_BUILD)/synth.v
+eco-sketch_row_eco: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/synth.stamp: build/eco/patches.txt FORCE
+	@$(STAMP) $@ $(ECO_RTL) flow/synth/synth.tcl flow/lib/kit.tcl flow/sketch_row/setup.tcl --setting rtl="$(ECO_RTL)"
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	@start=$$(date +%s); \
+	LEVEL=sketch_row OUT_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
+	  $(YOSYS) -q -l $(ECO_BUILD)/logs/synth.log -c flow/synth/synth.tcl > /dev/null 2>&1 \
+	  || { grep -m5 -i error $(ECO_BUILD)/logs/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/logs/times.txt
+
+$(ECO_BUILD)/compare.stamp: $(ECO_BUILD)/synth.v build/sketch_row/synth.v FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/synth.v build/sketch_row/synth.v flow/scripts/eco_cones.py flow/lib/kit.tcl \
+	  flow/lib/common.tcl flow/stages/eco_compare.tcl $(ECO_SETUP)
+
+$(ECO_BUILD)/reports/eco_endpoints.txt: $(ECO_BUILD)/compare.stamp
+	$(call openroad_stage,sketch_row_eco,eco_compare)
+
+$(ECO_BUILD)/patch.stamp: $(ECO_BUILD)/reports/eco_endpoints.txt build/sketch_row/final.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/reports/eco_endpoints.txt build/sketch_row/final.odb $(ECO_BUILD)/synth.v \
+	  $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/scripts/eco_cones.py flow/stages/eco_patch.tcl $(ECO_SETUP)
+
+$(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.stamp
+	$(call openroad_stage,sketch_row_eco,eco_patch)
+
+$(ECO_BUILD)/route.stamp: $(ECO_BUILD)/patch.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/patch.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_reroute.tcl \
+	  $(ECO_SETUP)
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.stamp
+	$(call openroad_stage,sketch_row_eco,eco_reroute,ROUTE_FROM=patch ROUTE_TO=route)
+
+# The repair on extracted parasitics is the base's own; only its detailed route keeps the unchanged wires.
+$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/route.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
+	  flow/stages/eco.tcl flow/stages/eco_reroute.tcl $(ECO_SETUP)
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
+	$(call openroad_stage,sketch_row_eco,eco_extract)
+	$(call openroad_stage,sketch_row_eco,eco)
+	$(call openroad_stage,sketch_row_eco,eco_reroute,ROUTE_FROM=eco_groute ROUTE_TO=eco)
+
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/eco.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl $(ECO_SETUP)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	$(call openroad_stage,sketch_row_eco,final,FINAL_SOURCE=eco)
+
+$(ECO_BUILD)/gds.stamp: $(ECO_BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/final.def flow/scripts/stream.py
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
+	@start=$$(date +%s); \
+	$(PICTURE_PYTHON) flow/scripts/stream.py --def $(ECO_BUILD)/final.def --top sketch_row --out $@ \
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(KIT_LEF)/fakeregfile_128x64.lef $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	  --allow-empty fakeregfile_128x64 > $(ECO_BUILD)/logs/stream.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/stream.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/logs/times.txt
 
 .PHONY: synth floorplan place final
 synth: $(foreach level,$(LEVELS),synth-$(level))
