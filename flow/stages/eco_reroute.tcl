@@ -1,0 +1,66 @@
+source flow/lib/common.tcl
+source flow/lib/route.tcl
+
+# ECO ON THE SIGNED-OFF DATABASE: DETAILED ROUTE OF THE CHANGED NETS
+# Only the nets without wires are routed; every other wire stays. The stage reads ROUTE_FROM and saves
+# ROUTE_TO, so that it serves after the patch and after the repair alike.
+read_views
+load_stage $::env(ROUTE_FROM)
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net that was not touched. The nets
+# that the message names lose their wires too, and the route runs again.
+proc message_nets {message} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word [regexp -all -inline {[^\s(),.]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+        set net [[$inst findITerm $pin] getNet]
+      }
+    }
+    if {$net ne "" && $net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco_reroute: $unrouted nets without wires"
+
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $reports/$::env(ROUTE_TO)_drc.rpt -droute_end_iter $route_iterations \
+      -verbose 1} message]} {
+    break
+  }
+  set nets [message_nets $message]
+  if {$round == 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
+    error "detailed route stopped: $message"
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_reroute: round $round stopped on [join [lmap net $nets {$net getName}] {, }], cleared and again"
+}
+
+set violations [report_route_violations $reports/$::env(ROUTE_TO)_drc.rpt $reports/$::env(ROUTE_TO)_violations.txt]
+check_antennas -report_file $reports/$::env(ROUTE_TO)_antennas.txt
+if {$violations > 0 || ![design_is_routed]} {
+  save_stage $::env(ROUTE_TO)_failed
+  error "detailed route left $violations violations or unrouted nets, see $reports/$::env(ROUTE_TO)_violations.txt"
+}
+save_stage $::env(ROUTE_TO)
