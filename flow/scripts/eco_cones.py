@@ -94,7 +94,7 @@ def compile_function(text, pins):
         code = re.sub(rf"\b{re.escape(pin)}\b", f"v[{pin!r}]", code)
     code = re.sub(r"(?<![\w'\]])1(?![\w'])", "MASK", code)
     code = code.replace("!", "~").replace("*", "&").replace("+", "|")
-    return eval(f"lambda v: ({code}) & MASK", {"MASK": MASK})
+    return eval(f"lambda v: ({code}) & MASK", globals())
 
 
 def prepare(cells):
@@ -859,6 +859,8 @@ class Patch:
             old = self.start_net(load)
             loads[old].discard(load)
             stack.append(old)
+        for load, net in self.connections.items():
+            loads[net].add(load)
         for name, (_, _, wiring, _) in self.new_cells.items():
             for net in wiring.values():
                 if net not in self.new_nets:
@@ -887,6 +889,30 @@ class Patch:
                     loads[inner].discard((gate, pin))
                     stack.append(inner)
         self.dead = dead
+
+    # The start netlist with the patch applied, for the proof before the database is touched.
+    def apply(self, tie_low, tie_high):
+        netlist = Netlist.__new__(Netlist)
+        source = self.start.netlist
+        netlist.ports = source.ports
+        netlist.ranges = source.ranges
+        netlist.aliases = source.aliases
+        netlist.cells = dict(source.cells)
+        for name, (master, origin, wiring, _) in self.new_cells.items():
+            if master == "tie":
+                netlist.cells[name] = (tie_high if origin else tie_low, {"H" if origin else "L": wiring["out"]})
+            elif name in self.spare_of:
+                spare = self.spare_of[name]
+                spare_master = source.cells[spare][0]
+                netlist.cells[spare] = (spare_master, dict(wiring))
+            else:
+                netlist.cells[name] = (master, dict(wiring))
+        for (instance, pin), net in self.connections.items():
+            master, pins = netlist.cells[instance]
+            netlist.cells[instance] = (master, {**pins, pin: net})
+        for gate in self.dead:
+            del netlist.cells[gate]
+        return netlist
 
     def write(self, path, tie_low, tie_high):
         lines = []
@@ -922,8 +948,8 @@ def changed_keys(path):
 
 
 # The patched netlist is held to the start one on every endpoint that the change leaves alone, scan pins
-# included, and to the new netlist on the changed ones. Any endpoint that is not proved fails the stage.
-def verify(gold, start, patched, changed, args):
+# included, and to the new netlist on the changed ones.
+def check(gold, start, patched, changed, abc, seconds):
     for model in (gold, start, patched):
         model.signatures(seeded)
     numbers = {}
@@ -949,17 +975,20 @@ def verify(gold, start, patched, changed, args):
         elif other.node[other_net] == patched.node[net]:
             same += 1
         else:
-            pairs.append((other_key, key, None, f"e{len(pairs)}"))
-    missing = [key for key in start.endpoints if key not in patched.endpoints]
-    failed += [(key, "missing") for key in missing]
+            pairs.append((other_key, key, None, None))
+    failed += [(key, "missing") for key in start.endpoints if key not in patched.endpoints]
     with tempfile.TemporaryDirectory() as folder:
-        failed += prove(gold, patched, to_gold, args.abc, folder, args.proof_seconds / 2)
-        failed += prove(start, patched, to_start, args.abc, folder, args.proof_seconds / 2)
-    lines = [f"endpoints {len(patched.endpoints)} same {same} proved {len(to_gold) + len(to_start)} "
-             f"failed {len(failed)}"]
-    lines += [f"failed {key} {how}" for key, how in sorted(failed)]
+        failed += prove(gold, patched, to_gold, abc, folder, seconds / 2)
+        failed += prove(start, patched, to_start, abc, folder, seconds / 2)
+    proved = len(to_gold) + len(to_start) - sum(1 for _, how in failed if how in ("proof", "undecided"))
+    return f"endpoints {len(patched.endpoints)} same {same} proved {proved} failed {len(failed)}", sorted(failed)
+
+
+def verify(gold, start, patched, changed, args):
+    summary, failed = check(gold, start, patched, changed, args.abc, args.proof_seconds)
+    lines = [summary] + [f"failed {key} {how}" for key, how in failed]
     Path(args.report).write_text("\n".join(lines) + "\n")
-    print(lines[0])
+    print(summary)
     if failed:
         sys.exit(f"the patched netlist differs from the wanted one at {len(failed)} endpoints, see {args.report}")
 
@@ -1058,14 +1087,34 @@ def main():
                 raise SystemExit(f"no instance {instance} in the database")
             for target in targets:
                 endpoints.append((key, target, pin))
-    patch = Patch(start, gold, places, spares, args.reach, args.prefix)
-    demands, kept, moves = patch.solve(endpoints)
-    patch.build(moves, kept)
-    patch.settle()
-    patch.sweep()
+    # The patch is proved on the netlist before it is written. Each counterexample becomes a pattern of the
+    # simulation, and the patch is made again, until the proof holds.
+    changed = {key for key, _, _ in endpoints}
+    for attempt in range(6):
+        start.signatures(seeded)
+        gold.signatures(seeded)
+        patch = Patch(start, gold, places, spares, args.reach, args.prefix)
+        demands, kept, moves = patch.solve(endpoints)
+        patch.build(moves, kept)
+        patch.settle()
+        patch.sweep()
+        patched = Model(patch.apply(args.tie_low, args.tie_high), library, start.holds, args.skip_port, args.alias)
+        summary, failed = check(gold, start, patched, changed, args.abc, args.proof_seconds)
+        print(f"patch {attempt + 1}: {summary}", file=sys.stderr)
+        if not failed:
+            break
+        if not FOUND:
+            raise SystemExit(f"the patch fails without a counterexample at " +
+                             ", ".join(f"{key} ({how})" for key, how in failed))
+        use_patterns(PATTERNS + FOUND)
+        FOUND.clear()
+    else:
+        raise SystemExit("the patch was not proved in 6 attempts")
     patch.write(args.out, args.tie_low, args.tie_high)
     new = sum(1 for name in patch.new_cells if name not in patch.spare_of)
     lines = [
+        f"attempts {attempt + 1}",
+        summary,
         f"changed endpoints {len(endpoints)}",
         f"kept gates {len(kept)}",
         f"moved pins {len(moves)}",

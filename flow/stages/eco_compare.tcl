@@ -7,7 +7,7 @@ set cones [list $::env(PYTHON) flow/scripts/eco_cones.py]
 foreach lib [concat [kit_cell_libs SS] [list $sram_lib]] {
   lappend cones --liberty $lib
 }
-exec {*}$cones compare --gold $build/synth.v --revised $eco_base_netlist --hold scan_en=0 --hold test_mode=0 \
+puts [exec {*}$cones compare --gold $build/synth.v --revised $eco_base_netlist --hold scan_en=0 --hold test_mode=0 \
   --skip-port scan_out* --alias {_part[0-9]+} --proof-seconds $eco_proof_seconds \
-  --report $reports/eco_endpoints.txt.partial >@ stdout 2>@ stderr
+  --report $reports/eco_endpoints.txt.partial 2>@1]
 file rename -force $reports/eco_endpoints.txt.partial $reports/eco_endpoints.txt

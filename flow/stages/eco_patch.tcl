@@ -39,10 +39,10 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-exec {*}$cones patch --gold $build/synth.v --start $build/eco_start.v --changed $reports/eco_endpoints.txt \
+puts [exec {*}$cones patch --gold $build/synth.v --start $build/eco_start.v --changed $reports/eco_endpoints.txt \
   --places $build/eco_places.txt {*}[concat {*}[lmap pattern $eco_spares {list --spare $pattern}]] \
   --reach [ord::microns_to_dbu $eco_spare_reach] --out $build/eco_patch.tcl --report $reports/eco_patch.txt \
-  >@ stdout 2>@ stderr
+  2>@1]
 
 # NETS BEFORE THE PATCH
 # A net's pins with each cell's master and place, to find the nets that the patch changed.
@@ -172,9 +172,9 @@ check_placement -verbose
 # PROOF
 # Endpoints outside the patch must hash as before, and the changed ones must equal the new netlist.
 write_verilog $build/eco_patched.v
-exec {*}$cones verify --gold $build/synth.v --start $build/eco_start.v --revised $build/eco_patched.v \
+puts [exec {*}$cones verify --gold $build/synth.v --start $build/eco_start.v --revised $build/eco_patched.v \
   --changed $reports/eco_endpoints.txt --proof-seconds $eco_proof_seconds --report $reports/eco_proof.txt \
-  >@ stdout 2>@ stderr
+  2>@1]
 
 # ROUTING
 set changed 0
