@@ -7,8 +7,8 @@ development copy of the routed, extracted row. That copy comes from the flow of 
 um), not from the rebuild with the frozen outline of 156.6 x 95.04 um that sign-off will take, so every figure below
 belongs to the copy. The stage holds no coordinate, instance or net name of it.
 
-The run did not reach the end. The patch was proved on the netlist, but the database session that applies it
-failed, and the three-hour limit of the task came before the cause was found. No ECO database was routed and
+The run did not reach the end. The patch was applied to the database and proved there, but the session then
+failed in the incremental global route, and the three-hour limit of the task came before the cause was found. No ECO database was routed and
 sign-off was not run. What did and did not run is listed under "Not done".
 
 Stage
@@ -123,10 +123,13 @@ removed. With that fixed, the patch held its proof in two attempts:
    * - flops added
      - none
 
-The database session then ran for about 27 minutes and stopped with an error whose message the Makefile's stage
-rule discards (the OpenROAD log ends while the patch report is printed). It had not reached the legalisation or
-the proof of the database netlist. The next step is to run ``flow/stages/eco_patch.tcl`` by hand and read the
-error.
+The database session applied the patch, legalised the new cells with every start cell locked and wrote the
+patched netlist within about four minutes. The tool proved that netlist read back from the database as well
+(``reports/eco_proof.txt``: 8,891 endpoints, 7,781 same, 1,110 proved, none failed). The session then spent
+about 23 minutes in the clearing of changed wires and the incremental global route, and ended without a message:
+the OpenROAD log stops part way through the patch report, which points to a crash with the log unflushed. The
+Makefile's stage rule discards the session's own output, so the cause is not known. The next step is to run
+``flow/stages/eco_patch.tcl`` by hand from the saved patch and read how it ends.
 
 Run times
 ---------
@@ -142,8 +145,10 @@ Run times
      - 542 s and 668 s (two runs, most of it ABC's proof)
    * - patch and its proof (netlist tool alone)
      - about 3.5 minutes for two attempts
-   * - database session of ``eco_patch`` (failed)
-     - about 27 minutes
+   * - database session of ``eco_patch``: patch, legalisation, database proof
+     - about 4 minutes
+   * - the same session: wire clearing and incremental global route (failed)
+     - about 23 minutes
 
 The machine carried other four-thread runs at the same time (load about 10 on 15 cores).
 
