@@ -155,7 +155,7 @@ The machine carried other four-thread runs at the same time (load about 10 on 15
 Not done
 --------
 
-* The logic patch failed on the database, so there is no ``build/sketch_row_eco/final.odb``,
+* The patch stage failed in its incremental global route and saved no database, so there is no ``build/sketch_row_eco/final.odb``,
   ``final.def``, ``final.v``, ``final.spef`` or ``final.gds``. Detailed routing, the repair on extracted
   parasitics, DRC and the check for unconnected pins were not run.
 * ``signoff run signoff/sketch_row_eco.toml`` was not run, so no check of it has passed. Its files would be
