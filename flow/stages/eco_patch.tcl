@@ -148,7 +148,10 @@ proc eco_remove {name} {
   }
 }
 
-global_route -start_incremental
+# The global router may end with overflow after ten rounds, and the detailed router settles what is left.
+# Unbounded, it had not ended after 23 minutes on a development copy of the row, and on the rebuilt row it was
+# still in its maze rounds on 2,248 changed nets after 7 minutes.
+global_route -start_incremental -congestion_iterations 10 -allow_congestion
 source $build/eco_patch.tcl
 global_connect
 puts "eco_patch: [llength $new_cells] cells added, [llength $spares_taken] spares taken, [llength $removed] cells\
@@ -192,7 +195,10 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_patch: $changed nets to route again"
-global_route -end_incremental -verbose
+utl::teeStringBegin
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+set log [utl::teeStringEnd]
+write_congestion_report $log $reports/eco_patch_congestion.txt
 report_design_area
 
 # CHANGES
