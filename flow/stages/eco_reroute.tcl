@@ -40,6 +40,13 @@ foreach net [$block getNets] {
 }
 puts "eco_reroute: $unrouted nets without wires"
 
+# The router's pin access alone takes about eight minutes on the row, so a database without open nets is saved
+# as it is.
+if {$unrouted == 0} {
+  save_stage $::env(ROUTE_TO)
+  exit
+}
+
 for {set round 1} {1} {incr round} {
   if {![catch {detailed_route -output_drc $reports/$::env(ROUTE_TO)_drc.rpt -droute_end_iter $route_iterations \
       -verbose 1} message]} {
