@@ -179,16 +179,16 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - 0
      - 10,472
-   * - row aging ECO on the routed database (development copy)
-     - ``fd3d3a6``
+   * - row aging ECO on the routed database
+     - ``d9d7b91``
      - ``sketch_row_eco``
-     - logic patch, not routed
+     - global route; detailed route not finished
      - not timed
      - not timed
      - not timed
+     - 1,173
      - not routed
-     - not routed
-     - 15,201
+     - 14,883
 
 Records:
 
@@ -208,5 +208,5 @@ Records:
 * ``2026-12-22-partition-closure.rst``: both partitions rebuilt with the fanout bound and the ECO stage, their whole
   sign-off runs, the cache's slew and the row's outline
 * ``2026-12-22-top-grid.rst``: the supply vias over each partition and a hand estimate of the top's drop
-* ``2026-12-23-row-eco-database.rst``: the scripted database ECO of the aging change on a development copy
-  of the routed row, its changed endpoints and patch, and what was not run
+* ``2026-12-23-row-eco-database.rst``: the scripted database ECO of the aging change on the rebuilt row, the
+  cause of the first attempt's failed global route, the patch, its change count, and what was not run
