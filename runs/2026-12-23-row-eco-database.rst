@@ -154,7 +154,24 @@ took 23 minutes and left these markers:
    Short                0   1854    111   1957     27   1373     69    770     65    644
    eolKeepOut           0   1710      0   1307      0    936      0    496      0    114
 
-The repair rounds were still running when this record was written.
+The repair rounds brought the count down, and were still running when the time ran out (third round
+under way):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - markers after it
+     - time
+   * - first pass
+     - 16,913
+     - 23 min
+   * - 1
+     - 2,545
+     - about 23 min
+   * - 2
+     - 1,940
+     - 10 min
 
 The base's own ECO had 49 markers at the same point of its first pass, for 40 changed nets. The changed nets here
 are crowded into the update unit and the bank write-data, where the global route left its overflow of 1,173,
@@ -212,7 +229,7 @@ Run times
    * - ``eco_reroute`` after the patch: first pass
      - 1,381 s
    * - ``eco_reroute`` after the patch: repair rounds
-     - not finished
+     - two rounds in about 33 minutes, not finished
 
 The machine carried other four-thread runs at the same time (load 9 to 15 on 15 cores).
 
