@@ -189,7 +189,6 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 8,263 (37,846 before)
      - not routed
      - 100,926
-
    * - row at its frozen outline, whole sign-off (PASS)
      - ``d86f381``
      - ``sketch_row``
@@ -210,6 +209,16 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - 0
      - 10,472
+   * - row aging ECO on the routed database
+     - ``d9d7b91``
+     - ``sketch_row_eco``
+     - global route; detailed route not finished
+     - not timed
+     - not timed
+     - not timed
+     - 1,173
+     - not routed
+     - 14,883
 
 Records:
 
@@ -234,3 +243,5 @@ Records:
 * ``2026-12-23-partition-signoff.rst``: both partitions at their frozen outlines, signed off whole
 * ``2026-12-23-eco-change-count.rst``: the count of instances that the row's ECO changes, its rules, and its runs
   on the row's final DEF, on edited copies below and above the 5% limit, and on the base flow's own repair
+* ``2026-12-23-row-eco-database.rst``: the scripted database ECO of the aging change on the rebuilt row, the
+  cause of the first attempt's failed global route, the patch, its change count, and what was not run
