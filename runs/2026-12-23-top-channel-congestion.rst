@@ -69,4 +69,9 @@ cache was 7.4 um in this build, because the rows had grown to 159.948 um; at the
 10.8 um again, as in ``d5808fb``. A full global route of the last trial was stopped after 21 iterations (17
 minutes), so the run time on the frozen rows is judged on the next top build, not here.
 
-Not checked: timing after global route and repair on the trial placements, and detailed routing.
+The top was then built on the signed-off partitions (flow of ``d86f381``, rows of 156.6 um): 832 buffers went to the
+channel rows and 316 to the mouth, and the clock-tree stage read +2.7 ps at SS and +14.9 ps of hold at FF. Its
+global route had not finished after 90 minutes of one thread, so the wider gap to the cache did not restore the
+run time of ``d5808fb``. The lookup key's way to the cache is the next suspect.
+
+Not checked: timing after global route and repair, on the trials and on that build, and detailed routing.

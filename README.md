@@ -112,7 +112,7 @@ from the sign-off runs of the flow of `d86f381`, the top's from those of `d5808f
 * `sketch_row` starting utilization: 53.14% at floorplan against 52% +-0.5. The locked die-area goal holds the outline,
   and the RTL change after freeze added 1,233 cells, so both can't hold.
 * `hhm_top`: not rebuilt and signed off on the new partitions. Its global route took over half an hour on the new
-  clock structure. The op bus buffers now spread over the middle channel's rows, which took the first pass's overflow
+  clock structure, and on the signed-off partitions it had not finished after 90 minutes (flow of `d86f381`). The op bus buffers now spread over the middle channel's rows, which took the first pass's overflow
   from 37,846 to 8,263 on a trial (run record "Top middle channel congestion"); the rest is the lookup key's way to
   the cache, and the top's run time on the frozen rows is not yet known.
 * `hhm_top` ir: static drop of 10.66% on VDD and 10.33% on VSS at the middle of `u_row3`, against 2%, and a hand
@@ -127,9 +127,12 @@ from the sign-off runs of the flow of `d86f381`, the top's from those of `d5808f
   shifted right. The clock-tree and flat-timing checks fail on a missing input but have not yet been run on a complete
   input with a figure over its limit. The coverage bar is met by most single top-bench runs (run record "Own checks on
   bad inputs").
-* The aging ECO has its specification, review, RTL and bench patches, configurations, passing benches and the change
-  count (`checks/eco_changes`, run record "ECO change count on the row"), but no routed ECO database, hand-off views or release
-  yet.
+* The aging ECO has its specification, review, RTL and bench patches, configurations, passing benches, the change
+  count (`checks/eco_changes`, run record "ECO change count on the row") and a scripted database ECO
+  (`make eco-sketch_row_eco`, run record "Row ECO on the routed database"). Its patch is proved on the database
+  netlist but changes 10.1% of the row's instances, twice the 5% limit, because it rebuilds the write-data broadcast
+  that the fresh synthesis mapped differently instead of patching at the count select. Its detailed route was
+  stopped unfinished, and there is no signed-off ECO row, ECO top, hand-off view set or release yet.
 * The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
   epoch advance (the status register shows it), and an eviction chain that reaches eight moves loses its last entry
   until that flow crosses the threshold again.
