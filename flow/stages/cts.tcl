@@ -59,9 +59,12 @@ if {[llength $block_clocks] && [info exists clock_groups]} {
 }
 
 # TRUNK
-# The trunk's wires take twice the width and spacing on the clock layers.
+# The trunk's wires take twice the spacing on the clock layers, at the layers' own width. ASAP7's M5 to M7 are
+# rect-only and their width tables have no double width, so a wider trunk joins its vias and branches in
+# shapes that are not rectangles: with double width, the top's 32 trunk nets routed alone left 213 Rect Only
+# markers on M5 and 17 on M6, which no router iteration removed.
 if {[info exists clock_trunk_layers]} {
-  create_ndr -name clock_trunk -width "$clock_trunk_layers *2" -spacing "$clock_trunk_layers *2"
+  create_ndr -name clock_trunk -spacing "$clock_trunk_layers *2"
   foreach net [trunk_nets clk] {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
