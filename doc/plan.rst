@@ -848,9 +848,9 @@ a register (the input register loads in every cycle and the active key's gate ta
 spread is the tree's alone, about 48 ps at SS against 155 ps with the late gates. The abstract of each partition
 carries the mean latency of its registers at SS, and the top balances against it.
 
-The top's own sinks form three groups, each behind a root buffer at its centre and with a tree of its own: the west
-input registers along the west channel, the south-east logic, and the registers around the cache and along the
-north and east edges. The ``clk`` pin drives the three group roots and one feed buffer beside each of the five
+The top's own sinks form two groups, each behind a root buffer at its centre and with a tree of its own: the west
+input registers along the west channel, and everything east of the channel between the west and the east rows
+(the south-east logic and the registers around the cache). The ``clk`` pin drives the two group roots and one feed buffer beside each of the five
 partition pins over a trunk with twice the spacing on M5 to M7, at the layers' own width (those layers are
 rect-only and their width tables have no double width). Each branch is then delayed, one
 ``BUFx12`` (about 25 ps) at a time, until its registers' mean arrival matches the latest branch. The structure is
