@@ -1,8 +1,8 @@
-# Static drop of the top's VDD grid with the solver that sign-off uses, fed at the top's M9 pins, in one of three
-# cases (MODE):
+# Static drop of one of the top's supply grids (NET, VDD by default) with the solver that sign-off uses, fed at the
+# top's M9 pins, in one of three cases (MODE):
 #   point   each partition draws its power at the single terminal node that the solver gives an instance
-#   spread  each partition draws its power evenly over the M6-M7 via arrays that join the top's grid to its
-#           supply pins, through proxy cells tied to each array by a stub of near-zero resistance
+#   spread  each partition draws its power evenly over the net's M6-M7 via arrays that join the top's grid to
+#           its supply pins, through proxy cells tied to each array by a stub of near-zero resistance
 #   own     the top's own cells at the solver's default activity, the partitions drawing nothing
 # DB is the top's database, POWERS a list of partition instances and watts, OUT a folder for the node and segment
 # files.
@@ -16,6 +16,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set mode $::env(MODE)
 set out $::env(OUT)
+set net_name [expr {[info exists ::env(NET)] ? $::env(NET) : "VDD"}]
+if {$net_name ni {VDD VSS}} {
+  error "NET is $net_name, not VDD or VSS"
+}
 file mkdir $out
 
 # RESISTANCES
@@ -33,10 +37,25 @@ set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
+set net [$block findNet $net_name]
+
+# PARTITIONS
+# A hardened partition left out of POWERS would draw nothing in every case, so each one must be listed.
+set powered [dict keys $::env(POWERS)]
+foreach name $powered {
+  if {[$block findInst $name] eq "NULL"} {
+    error "$name: no such instance in $::env(DB)"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getName] ni $powered} {
+    error "[$inst getName]: hardened partition with no power in POWERS"
+  }
+}
 
 # M6-M7 ARRAYS OVER EACH PARTITION
 set arrays [dict create]
-foreach swire [$vdd getSWires] {
+foreach swire [$net getSWires] {
   foreach wire [$swire getWires] {
     if {![$wire isVia]} {
       continue
@@ -67,11 +86,14 @@ if {$mode eq "spread"} {
 set proxy_master [$db findMaster DECAPx1_ASAP7_75t_R]
 set stack [lmap name {VIA12 VIA23 VIA34 VIA45 VIA56} {$tech findVia $name}]
 set m1 [$tech findLayer M1]
-set stub [odb::dbSWire_create $vdd ROUTED]
+set stub [odb::dbSWire_create $net ROUTED]
 set count 0
 foreach {name watts} $::env(POWERS) {
+  if {![dict exists $arrays $name]} {
+    error "$name: no M6-M7 arrays of $net_name"
+  }
   set sites [dict get $arrays $name]
-  puts "$name: [llength $sites] M6-M7 arrays of VDD"
+  puts "$name: [llength $sites] M6-M7 arrays of $net_name"
   if {$mode ne "spread"} {
     psm::set_inst_power [$block findInst $name] [sta::cmd_scene] [expr {$mode eq "point" ? $watts : 0.0}]
     continue
@@ -81,7 +103,9 @@ foreach {name watts} $::env(POWERS) {
     set proxy [odb::dbInst_create $block $proxy_master "ir_proxy_[incr count]"]
     [$proxy findITerm VDD] connect $vdd
     [$proxy findITerm VSS] connect $vss
-    $proxy setLocation [expr {$x - [$proxy_master getWidth] / 2}] [expr {$y - [$proxy_master getHeight]}]
+    # The proxy's rail of the net must lie on the stub: VDD runs along the cell's top edge, VSS along its bottom.
+    set bottom_y [expr {$net_name eq "VDD" ? $y - [$proxy_master getHeight] : $y}]
+    $proxy setLocation [expr {$x - [$proxy_master getWidth] / 2}] $bottom_y
     $proxy setPlacementStatus FIRM
     odb::dbSBox_create $stub $m1 [expr {$x - [$proxy_master getWidth] / 2}] [expr {$y - 9}] \
       [expr {$x + [$proxy_master getWidth] / 2}] [expr {$y + 9}] STRIPE
@@ -92,4 +116,5 @@ foreach {name watts} $::env(POWERS) {
   }
 }
 
-analyze_power_grid -net VDD -voltage_file $out/VDD.voltage.csv -enable_em -em_outfile $out/VDD.current.csv
+analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv -enable_em \
+  -em_outfile $out/$net_name.current.csv
