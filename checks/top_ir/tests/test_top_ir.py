@@ -1,0 +1,167 @@
+import json
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+import top_ir  # noqa: E402
+from top_ir import Unreadable  # noqa: E402
+
+HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage\n"
+
+
+def node(drop, x=1.0, y=2.0):
+    return (drop, x, y)
+
+
+# NODE-BY-NODE ADDITION
+def test_drops_add_at_each_node():
+    spread = {("a", "VDD"): node(0.002), ("b", "VDD"): node(0.004, 5.0)}
+    own = {("a", "VDD"): node(0.010), ("b", "VDD"): node(0.007, 5.0)}
+    assert top_ir.add_drops(spread, own) == (pytest.approx(0.012), "a", 1.0, 2.0)
+
+
+def test_proxy_counts_with_its_spread_drop_alone():
+    spread = {("a", "VDD"): node(0.001), ("ir_proxy_7", "VDD"): node(0.009, 3.0, 4.0)}
+    own = {("a", "VDD"): node(0.005)}
+    assert top_ir.add_drops(spread, own) == (0.009, "ir_proxy_7", 3.0, 4.0)
+
+
+def test_own_node_missing_from_spread_fails():
+    with pytest.raises(Unreadable, match="1 nodes of the own case"):
+        top_ir.add_drops({("a", "VDD"): node(0.001)}, {("a", "VDD"): node(0.001), ("b", "VDD"): node(0.002)})
+
+
+def test_cell_in_spread_only_fails():
+    with pytest.raises(Unreadable, match="b/VDD is in the spread case only"):
+        top_ir.add_drops({("a", "VDD"): node(0.001), ("b", "VDD"): node(0.002)}, {("a", "VDD"): node(0.001)})
+
+
+def test_moved_node_fails():
+    with pytest.raises(Unreadable, match=r"a/VDD is at \(1.0, 2.0\)"):
+        top_ir.add_drops({("a", "VDD"): node(0.001)}, {("a", "VDD"): node(0.001, 1.5)})
+
+
+# JUDGING
+@pytest.mark.parametrize("top, partition, passed", [
+    (2.0, 1.0, True),
+    (1.2, 0.4, True),
+    (2.1, 0.4, False),
+    (1.9, 1.2, False),
+])
+def test_judge(top, partition, passed):
+    ok, line = top_ir.judge("VSS", top, "sketch_row", partition, "x (1.000, 2.000)")
+    assert ok is passed
+    assert line.startswith(f"{'PASS' if passed else 'FAIL'}  VSS  top {top:.3f}% <=2%")
+    assert f"sum {top + partition:.3f}% <=3%" in line
+
+
+# SOLVER FILES
+def test_vdd_and_vss_drops(tmp_path):
+    path = tmp_path / "nodes.csv"
+    path.write_text(HEADER + "u1,VDD,M1,1.0,2.0,0.686\n")
+    assert top_ir.read_nodes(path, "VDD")[("u1", "VDD")] == (pytest.approx(0.014), 1.0, 2.0)
+    path.write_text(HEADER + "u1,VSS,M1,1.0,2.0,0.012\n")
+    assert top_ir.read_nodes(path, "VSS")[("u1", "VSS")] == (0.012, 1.0, 2.0)
+
+
+@pytest.mark.parametrize("text, message", [
+    (HEADER + "u1,VDD,M1,1.0,2.0\n", "line 2 not understood"),
+    (HEADER + "u1,VDD,M1,1.0,2.0,nan\n", "line 2 not understood"),
+    (HEADER + "u1,VDD,M1,1.0,2.0,0.69\n\n", "line 3 not understood"),
+    (HEADER + "u1,VSS,M1,1.0,2.0,0.69\n", "line 2 not understood"),
+    (HEADER + "u1,VDD,M1,1.0,2.0,0.69\nu1,VDD,M1,1.0,2.0,0.69\n", "given twice"),
+    ("Instance,Voltage\nu1,0.69\n", "header"),
+    (HEADER, "holds no node"),
+])
+def test_unreadable_node_file_fails(tmp_path, text, message):
+    path = tmp_path / "nodes.csv"
+    path.write_text(text)
+    with pytest.raises(Unreadable, match=message):
+        top_ir.read_nodes(path, "VDD")
+
+
+def test_node_file_must_hold_the_solvers_worst(tmp_path):
+    top_ir.agree({("a", "VDD"): node(0.02543)}, 0.0254, tmp_path / "nodes.csv")
+    with pytest.raises(Unreadable, match="the solver's 25.400 mV"):
+        top_ir.agree({("a", "VDD"): node(0.0200)}, 0.0254, tmp_path / "nodes.csv")
+
+
+# SIGN-OFF REPORTS
+def write_report(folder, level, **figures):
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "report.json").write_text(json.dumps({"name": level, "figures": figures}))
+    return folder
+
+
+def test_report_figures(tmp_path):
+    folder = write_report(tmp_path / "row", "sketch_row", power_mw=153.0, ir_drop_pct=0.43)
+    assert top_ir.read_report(folder, "sketch_row") == {"power_mw": 153.0, "ir_drop_pct": 0.43}
+
+
+@pytest.mark.parametrize("figures, message", [
+    ({"ir_drop_pct": 0.43}, "no power_mw figure"),
+    ({"power_mw": "153", "ir_drop_pct": 0.43}, "no power_mw figure"),
+    ({"power_mw": 153.0, "ir_drop_pct": True}, "no ir_drop_pct figure"),
+    ({"power_mw": 0.0, "ir_drop_pct": 0.43}, "gives power_mw 0.0"),
+])
+def test_bad_report_fails(tmp_path, figures, message):
+    folder = write_report(tmp_path / "row", "sketch_row", **figures)
+    with pytest.raises(Unreadable, match=message):
+        top_ir.read_report(folder, "sketch_row")
+
+
+def test_missing_or_other_report_fails(tmp_path):
+    with pytest.raises(Unreadable, match="does not exist"):
+        top_ir.read_report(tmp_path, "sketch_row")
+    folder = write_report(tmp_path / "cache", "flow_cache", power_mw=86.4, ir_drop_pct=0.33)
+    with pytest.raises(Unreadable, match="not a sign-off report of sketch_row"):
+        top_ir.read_report(folder, "sketch_row")
+
+
+# WHOLE CHECK WITHOUT OPENROAD
+def run_check(tmp_path, monkeypatch, capsys, own_drop, row_share=0.43):
+    database = tmp_path / "top.odb"
+    database.write_bytes(b"odb")
+    write_report(tmp_path / "row", "sketch_row", power_mw=153.0, ir_drop_pct=row_share)
+    write_report(tmp_path / "cache", "flow_cache", power_mw=86.4, ir_drop_pct=0.33)
+    seen = {}
+
+    def estimate(mode, net, db, out, powers, threads):
+        seen[(mode, net)] = powers
+        if mode == "spread":
+            return {("c1", net): node(0.003), ("ir_proxy_1", net): node(0.008, 9.0)}, {"u_row0": 338}
+        return {("c1", net): node(own_drop)}, {"u_row0": 338}
+
+    monkeypatch.setattr(top_ir.shutil, "which", lambda name: "/usr/bin/openroad")
+    monkeypatch.setattr(top_ir, "run_estimate", estimate)
+    monkeypatch.setattr(sys, "argv", ["top_ir.py", "--db", str(database), "--row-signoff", str(tmp_path / "row"),
+                                      "--cache-signoff", str(tmp_path / "cache"), "--out", str(tmp_path / "out")])
+    status = top_ir.main()
+    assert seen[("own", "VSS")]["u_row3"] == pytest.approx(0.153)
+    assert seen[("spread", "VDD")]["u_cache"] == pytest.approx(0.0864)
+    return status, capsys.readouterr().out
+
+
+def test_check_passes(tmp_path, monkeypatch, capsys):
+    status, out = run_check(tmp_path, monkeypatch, capsys, own_drop=0.007)
+    assert status == 0
+    assert "PASS  VDD  top 1.429% <=2%  sketch_row 0.430%  sum 1.859% <=3%  at c1 (1.000, 2.000)" in out
+    assert "PASS  VSS  top 1.429%" in out
+    assert out.endswith("top_ir: 2 passed, 0 failed\n")
+
+
+def test_check_fails_on_the_sum(tmp_path, monkeypatch, capsys):
+    status, out = run_check(tmp_path, monkeypatch, capsys, own_drop=0.007, row_share=1.6)
+    assert status == 1
+    assert "FAIL  VDD  top 1.429% <=2%  sketch_row 1.600%  sum 3.029% <=3%" in out
+    assert out.endswith("top_ir: 0 passed, 2 failed\n")
+
+
+def test_missing_database_fails(tmp_path, monkeypatch, capsys):
+    monkeypatch.setattr(sys, "argv", ["top_ir.py", "--db", str(tmp_path / "none.odb")])
+    assert top_ir.main() == 1
+    out = capsys.readouterr().out
+    assert "FAIL  inputs  unreadable:" in out and "none.odb does not exist" in out
