@@ -69,6 +69,9 @@ step floorplan_sketch_row python3 checks/floorplan_check.py --level sketch_row -
   --pending signoff/pending
 step targets_sketch_row python3 checks/targets/targets.py --level sketch_row --items utilization,slvt \
   --db build/sketch_row/gplace.odb --pending signoff/pending
+# The top's IR check needs a top with its grid and the partitions' sign-off reports, so only its unit tests
+# run here.
+step top_ir_tests python3 -m pytest -q -p no:cacheprovider checks/top_ir
 step synth_flow_cache make synth-flow_cache THREADS="$THREADS"
 step synth_hhm_top make synth-hhm_top THREADS="$THREADS"
 

@@ -45,6 +45,7 @@ for level in sketch_row flow_cache hhm_top; do
 done
 step clock-tree python3 checks/clock_tree/clock_tree.py --runs build/signoff --out build/clock_tree
 step flat-timing python3 checks/flat_timing/flat_timing.py --runs build/signoff --out build/flat_timing
+step top-ir make check-top-ir
 
 echo "signoff: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
