@@ -117,9 +117,94 @@ middle channel already runs at the top of the router's scale. So the grid is not
 sign-off's own workload power of the top's cells, which may differ from the solver's default, and for the next top
 build.
 
+Own check
+---------
+
+``make check-top-ir`` turns the estimate into a pass or fail on both rails. ``top_ir_estimate.tcl`` now takes the
+net (``NET``), and on VSS the proxies sit on the VSS M6-M7 arrays with their bottom rail on the stub. For each rail
+the check runs the spread case, with each partition's ``power_mw`` from its sign-off report, and the own case. It
+adds the two drops at every instance terminal and takes the worst as the top's share. The proxies exist in the
+spread case only, so they count with their spread drop alone. The partition share is the larger ``ir_drop_pct`` of
+the two partitions' sign-off reports, which is each partition's worse rail. The bars are those of the requirements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+   * - top's share
+     - at most 2% of 0.7 V
+   * - top's share plus the worst partition share
+     - at most 3%
+
+A missing database, report or figure, an OpenROAD error, a line of a node file or log that cannot be read, or a
+node file whose worst node is not the solver's own worst fails the check with a message, so no input reads as zero.
+The four OpenROAD runs take two threads each and about 75 s together. We ran it on the global-route database of the
+flow of ``3a72f7c`` with the partitions' sign-off reports of ``d86f381``:
+
+.. code-block:: text
+
+   make check-top-ir DB=build/hhm_top/groute.odb
+
+   top_ir: database build/hhm_top/groute.odb, reports build/signoff/sketch_row and build/signoff/flow_cache
+   partitions: sketch_row 153.03 mW and 0.431% of its own, flow_cache 86.39 mW and 0.328% of its own
+   VDD spread 1.729% at ir_proxy_1253 (189.008, 64.056), own 3.634% at _20354_ (5.103, 2.430); arrays u_row0 338, ...
+   FAIL  VDD  top 4.081% <=2%  sketch_row 0.431%  sum 4.512% <=3%  at _20354_ (5.103, 2.430)
+   VSS spread 1.631% at ir_proxy_872 (15.120, 60.120), own 3.033% at _19401_ (341.928, 96.660); arrays u_row0 294, ...
+   FAIL  VSS  top 3.280% <=2%  sketch_row 0.431%  sum 3.711% <=3%  at _19401_ (341.928, 96.660)
+   top_ir: 0 passed, 2 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - spread
+     - own
+     - top's share (added)
+     - sum with ``sketch_row``
+     - result
+   * - VDD
+     - 1.73%
+     - 3.63%
+     - 4.08%
+     - 4.51%
+     - fail
+   * - VSS
+     - 1.63%
+     - 3.03%
+     - 3.28%
+     - 3.71%
+     - fail
+
+The VDD figures match those of the clock-tree database above. On VSS the own cells' worst node lies in the
+channel between ``u_row3`` and ``u_cache``, where 0.29 mA climbs one via stack from the M2 rail at (340.2, 96.66)
+to the M5 strap, the same kind of way as on VDD in the south-west corner. So the check fails on both rails because of
+the top's own cells, and the partitions' spread share alone would pass.
+
+To see the failure on a bad input we copied the row's ``report.json`` to a scratch folder with its ``power_mw``
+removed. The check stops before any OpenROAD run:
+
+.. code-block:: text
+
+   make check-top-ir DB=build/hhm_top/groute.odb ROW_SIGNOFF=SCRATCH/sketch_row
+
+   FAIL  inputs  unreadable: SCRATCH/sketch_row/report.json has no power_mw figure
+   top_ir: 0 passed, 1 failed
+
+With ``power_mw`` doubled instead, the spread case reads 3.46% on VDD and 3.26% on VSS, and the check fails with
+4.34% and 3.39% for the top. A database cut to its first 1,000 bytes fails on OpenROAD's ``ORD-0054`` (odb file is
+invalid), and a missing one on its name. The addition and the judging have unit tests that need no OpenROAD
+(``python3 -m pytest -q -p no:cacheprovider checks/top_ir``, 27 passed), and CI runs them.
+
 Not done
 --------
 
-* No sign-off run of the top on these partitions, so no reading of its own ``ir/`` files, and nothing on VSS.
-* The spread case is an estimate by the same solver, not yet a check with a bar, and the trials' grids are not
-  the committed one.
+* No sign-off run of the top on these partitions, so no reading of its own ``ir/`` files.
+* The check ran on the global-route database, since no final top database exists yet. ``make signoff`` runs it on
+  ``build/hhm_top/final.odb``.
+* The own case uses the solver's default activity of the top's cells, not sign-off's workload power.
+* The two cases are solved on slightly different networks, because the spread case takes M1 to V5 as near zero
+  resistance, so their sum is an estimate rather than an exact superposition.
+* The sum adds the top's worst node to the worst partition's worse rail, wherever each lies, so it can only read
+  high.
+* The trials' grids are not the committed one.
