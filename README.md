@@ -46,7 +46,7 @@ estimates.
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 98.9% of branches (top bench); 100% in both partitions | `checks/coverage`, `2568846` |
 | routing | no overflow, no router violation | 0 and 0 at every level | run record "Top closure and second partition pass", `d5808fb` |
 | DRC | none | row 0, cache 0 (`d86f381`); top 1 (V1.S.2, open, `d5808fb`) | `runs/signoff.csv` |
-| IR drop | 1% in each partition, 2% at the top | row 0.42%, cache 0.33% (`d86f381`); top 10.66% (open, `d5808fb`), of which sign-off's point model of the partitions is most; own estimate 4.08% (partitions 1.73%, top's own cells 3.63%, `3a72f7c`) | run records "Partitions signed off", "Top IR drop: where the partitions' current enters" |
+| IR drop | 1% in each partition, 2% at the top | row 0.42%, cache 0.33% (`d86f381`); top 10.66% (open, `d5808fb`), of which sign-off's point model of the partitions is most; `make check-top-ir` 4.08% on VDD, 3.28% on VSS (partitions 1.73% and 1.63%, top's own cells 3.63% and 3.03%, `3a72f7c`) | run records "Partitions signed off", "Top IR drop: where the partitions' current enters" |
 | clock insertion and skew | 590 ps, 100 ps, flat through both levels | 601.1 ps and 227.8 ps at SS, 388.6 ps and 160.6 ps at FF (open, `d5808fb`); new structure at the clock-tree stage about 520 ps and 92 ps at SS, placement parasitics | run records "Top closure and second partition pass", "Clock structure" |
 
 ## Using the repository
@@ -59,26 +59,29 @@ The test command is `make ci`. It runs the lock check, the reference model's tes
 checks, the documents, the four-state reset simulation, the RTL coverage of every bench run of the base design
 (`checks/coverage`), `signoff run --only lock,design,bench,mutants` on every level, the flow of `sketch_row` through
 global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
-supplies), the floorplan and scan check, the own target checks on the row and on the top bench's figures, and
-`signoff run --early` on every level. For the aging ECO it runs `make eco-sources`, the unit tests of the ECO netlist
-tool and of the change count, the patched model's tests and case checks, and `signoff run --only lock,design,bench`
-on the ECO row (with mutants) and on the ECO top. It ends with a line `N passed, M failed`. Open items stand in
-`signoff/pending`, one row each with its figure.
+supplies), the floorplan and scan check, the own target checks on the row and on the top bench's figures, the top IR
+check's unit tests, and `signoff run --early` on every level. For the aging ECO it runs `make eco-sources`, the unit
+tests of the ECO netlist tool and of the change count, the patched model's tests and case checks, and
+`signoff run --only lock,design,bench` on the ECO row (with mutants) and on the ECO top. It ends with a line
+`N passed, M failed`. Open items stand in `signoff/pending`, one row each with its figure.
 
 `make signoff` rebuilds every level to GDS (partitions first, then the top from their routed abstracts), runs
 `signoff run` whole on every level in hierarchy order, and then the project's own checks: the floorplan and scan
 check, `checks/targets` (SLVT share, utilization, aspect and channels, routing layers, IR-drop split, latency and
-promotion), the scan shift simulation of every chain, and the flat clock-tree and flat timing scripts. The sign-off
-command measures the rest. In the first pass detailed routing alone took about an hour a level at four threads.
+promotion), the scan shift simulation of every chain, the flat clock-tree and flat timing scripts, and the top IR
+check. The sign-off command measures the rest. In the first pass detailed routing alone took about an hour a level at
+four threads.
 
 Other targets: `make final` (every level to GDS), `make final-LEVEL`, `make place-LEVEL`, `make synth-LEVEL`,
 `make test-model`, `make bench`, `make check-floorplan LEVEL=...`, `make check-scan-shift LEVEL=...`,
-`make check-four-state`, `make handoff` (the hand-off views of the base design and the ECO in `build/handoff/`; it stops
-on the first missing view, and so far only the partitions' views exist), `make check-eco-changes` (instances the ECO row changes, under 5%), `make eco-sources`
-(the ECO's patched sources in `build/eco/src`). Stages keep their databases in `build/LEVEL/` and rerun only when the
-content of one of their inputs changes. The top goes from detailed route through an ECO stage (extraction, repair of
-slews and hold on the extracted parasitics, and a detailed route of the changed nets, or of every signal net again
-when that stops) to its final stage.
+`make check-four-state`, `make check-top-ir` (the top's IR share on both rails with the partitions' power over their
+M6-M7 arrays, at most 2%, and at most 3% with the worst partition's), `make handoff` (the hand-off views of the base
+design and the ECO in `build/handoff/`; it stops on the first missing view, and so far only the partitions' views
+exist), `make check-eco-changes` (instances the ECO row changes, under 5%), `make eco-sources` (the ECO's patched
+sources in `build/eco/src`). Stages keep their databases in `build/LEVEL/` and rerun only when the content of one of
+their inputs changes. The top goes from detailed route through an ECO stage (extraction, repair of slews and hold on
+the extracted parasitics, and a detailed route of the changed nets, or of every signal net again when that stops) to
+its final stage.
 
 | folder | contents |
 |---|---|
@@ -124,10 +127,11 @@ from the sign-off runs of the flow of `d86f381`, the top's from those of `d5808f
 * `hhm_top` ir: a `tool:` row. Sign-off's analysis puts each partition's whole power at one node at its centre,
   which gives its 10.66%; the same solver with the power over the partitions' M6-M7 arrays gives 1.73% for the
   partitions (`flow/scripts/top_ir_estimate.tcl`, run record "Top IR drop: where the partitions' current enters").
-  That estimate stands in for sign-off's figure and is not yet a scripted check with a bar. It also shows the top's
-  own cells dropping 3.63% at the default activity in the south-west corner (4.08% with the partitions), through the
-  single-cut stacks from the rails to the M5 straps; a denser M5 mesh took it to 2.53% in a trial, and the grid waits
-  for sign-off's own power figures of the top.
+  `make check-top-ir` stands in for sign-off's figure on both rails, and fails on the global-route database of
+  `3a72f7c`: 4.08% on VDD and 3.28% on VSS for the top, 4.51% and 3.71% with the row's 0.43%. Most of it is the
+  top's own cells at the default activity (3.63% on VDD in the south-west corner, 3.03% on VSS beside the cache),
+  through the single via stacks from the rails to the M5 straps; a denser M5 mesh took VDD to 2.53% in a trial, and
+  the grid waits for sign-off's own power figures of the top.
 * `hhm_top` clocks: port skew 78.4 ps at SS and one clock pin at 60.4 ps of slew at TT on the old structure.
 * `hhm_top` drc: one V1.S.2 marker at (394.37, 33.65) in the top's own logic, not analysed yet.
 * `hhm_top` levels: the top's levels check reads the partitions' verdicts, which now pass; it has not been rerun.
