@@ -166,12 +166,13 @@ build/$(1)/route.odb: build/$(1)/route.stamp
 
 build/$(1)/eco.stamp: build/$(1)/route.odb FORCE
 	@$(STAMP) $$@ build/$(1)/route.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
-	  flow/stages/eco.tcl flow/stages/eco_route.tcl $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
+	  flow/stages/$$(or $$(ECO_REPAIR_$(1)),eco).tcl flow/stages/$$(or $$(ECO_ROUTE_$(1)),eco_route).tcl \
+	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	$$(call openroad_stage,$(1),eco_extract)
-	$$(call openroad_stage,$(1),eco)
-	$$(call openroad_stage,$(1),eco_route)
+	$$(call openroad_stage,$(1),$$(or $$(ECO_REPAIR_$(1)),eco))
+	$$(call openroad_stage,$(1),$$(or $$(ECO_ROUTE_$(1)),eco_route),$$(ECO_ROUTE_SETTINGS_$(1)))
 
 build/$(1)/final.stamp: build/$(1)/$$(FINAL_SOURCE_$(1)).odb FORCE
 	@$(STAMP) $$@ build/$(1)/$$(FINAL_SOURCE_$(1)).odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
@@ -199,6 +200,12 @@ endef
 FINAL_SOURCE_sketch_row = eco
 FINAL_SOURCE_flow_cache = eco
 FINAL_SOURCE_hhm_top = eco
+
+# The top's setup repair stopped in its first move under the incremental global route (GRT-0703), as the ECO
+# row's had, so the top takes the ECO level's repair, with a global route of the whole top for the changed nets.
+ECO_REPAIR_hhm_top = eco_repair
+ECO_ROUTE_hhm_top = eco_reroute
+ECO_ROUTE_SETTINGS_hhm_top = ROUTE_FROM=eco_groute ROUTE_TO=eco
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 

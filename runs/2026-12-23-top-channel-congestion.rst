@@ -226,8 +226,44 @@ because its stubborn-tile iteration alone took 22 minutes and 52 iterations were
 The first pass's largest groups of markers were M2 end-of-line keep-outs (1,872), rechecks (995) and shorts (537). In the
 global route the middle channel's 12,390 gcells averaged 91% of their capacity, 8,694 of them at 90% or more,
 against 47 to 66% in the other channels, so the detailed router spends its time there. The d5808fb build, whose
-detailed route took 1,673 s, had the same channel. Where the last 57 markers stand is not known yet, because the
-stage writes its marker report only at the end.
+detailed route took 1,673 s, had the same channel. The stage writes its marker report only at the end, but its
+log kept going after the twelfth iteration: the fifteenth left 45 markers, all of one kind::
+
+   [INFO DRT-0199]   Number of violations = 45.
+   Viol/Layer          M5
+   Rect Only           45
+
+Stubborn markers: the trunk's wide rule
+---------------------------------------
+
+ASAP7's M5 to M7 are rect-only, and their width tables (0.024, 0.12, 0.216 um on M5 and so on) have no double
+width. The trunk's rule of ``6b81a1c`` gave its wires twice the width and spacing on M5 to M7, so where a trunk
+wire of 0.048 um met a via or a branch of the layer's own width, the union was not a rectangle. The ``d5808fb``
+build, which routed clean, had no such rule.
+
+To see this alone, we routed the 32 nets that carry a non-default rule (the trunk and the tree builder's root nets)
+on a copy of the global-route database with every other signal net and port removed, the first pass and three
+iterations at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk rule
+     - markers after the first pass
+     - Rect Only
+     - after three iterations
+   * - twice the width and spacing (``3a72f7c``)
+     - 261
+     - 213 on M5, 17 on M6
+     - 182 (177 Rect Only on M5)
+   * - twice the spacing, the layer's own width
+     - 16
+     - 0
+     - 0
+
+The clock-tree stage now creates the trunk's rule with twice the spacing only (``ecbe3b4``). The partitions set no
+trunk layers, so their path through the stage is unchanged and they were not built again; the top was rebuilt
+from its clock-tree stage against the signed-off partitions' views.
 
 .. figure:: hhm_top_groute_congestion.png
 
