@@ -184,7 +184,8 @@ route after 90 minutes.
      - +12.6
 
 The ten setup misses after the global route all start at ``op_query_reg`` in the west input registers and end in
-the query statistic counter of the south-east logic (``statistics[21..31]_reg``). The bit takes 387 ps from the
+the descriptor counter of the statistics in the south-east logic (``statistics[21..31]_reg``), whose event is
+``op_valid`` without ``op_query``. The bit takes 387 ps from the
 register's output to the counter's first gate through five wire buffers across the die, and its launch clock
 arrives 92 ps after the counter's (399.7 against 307.5 ps at SS). That was not the worst path before the tree
 was built, so the skew between the west and east register groups is the part that changed.
@@ -264,6 +265,52 @@ iterations at four threads:
 The clock-tree stage now creates the trunk's rule with twice the spacing only (``ecbe3b4``). The partitions set no
 trunk layers, so their path through the stage is unchanged and they were not built again; the top was rebuilt
 from its clock-tree stage against the signed-off partitions' views.
+
+The top's detailed route with that rule (flow of ``ecbe3b4``, four threads) ended with no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers after it, wide rule (``3a72f7c``)
+     - time
+     - markers after it, spacing only (``ecbe3b4``)
+     - time
+   * - first pass
+     - 7,162
+     - 51 min
+     - 6,973
+     - 44 min
+   * - 1
+     - 1,081
+     - 59 min
+     - 757
+     - 55 min
+   * - 2
+     - 677
+     - 11 min
+     - 402
+     - 9.4 min
+   * - 3
+     - 175
+     - 5.5 min
+     - 57
+     - 4.5 min
+   * - 4
+     - 129
+     - 2 min
+     - 0
+     - 0.4 min
+   * - stopped or ended
+     - 57 after 12 iterations, stopped
+     - about 2 h 50 min
+     - 0
+     - 1 h 53 min
+
+The first pass and the first iteration still take 100 minutes, because the middle channel stays as full as it
+was. On the route stage's extracted parasitics the top read -20.7 ps of setup at SS (TNS -89.5 ps, eight
+endpoints, all in the descriptor counter of the statistics, as at global route), +201.6 ps at FF, and +34.5 / +9.5 ps of hold
+at SS and FF.
 
 .. figure:: hhm_top_groute_congestion.png
 
