@@ -4,9 +4,9 @@ source flow/lib/route.tcl
 # ECO ON THE SIGNED-OFF DATABASE: REPAIR
 # The base's repair on extracted parasitics (flow/stages/eco.tcl), for a database whose start cells must keep
 # their places: no buffer of the start is removed, a resized cell keeps its footprint, and legalisation moves
-# only the new cells. The incremental global route is left out, because on the patched row it stopped the
-# setup repair in its first move (GRT-0703), and the nets that the repair changed get their guides from a
-# global route of the whole row instead.
+# only the new and the resized cells. The incremental global route is left out, because on the patched row and
+# on the top it stopped the setup repair in its first move (GRT-0703), and the nets that the repair changed get
+# their guides from a global route of the whole level instead.
 foreach {name value} {eco_slew_margin 10 eco_hold_margin 10 eco_setup_margin 0} {
   if {![info exists $name]} {
     set $name $value
@@ -56,6 +56,7 @@ foreach net [signal_nets] {
   dict set before [$net getName] [net_pins $net]
 }
 set start_insts [[ord::get_db_block] getInsts]
+set start_masters [lmap inst $start_insts {[$inst getMaster] getName}]
 
 # REPAIR
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -68,8 +69,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffe
   -sequence "vt_swap,sizeup_match,swap,buffer"
 
 # PLACEMENT
-foreach inst $start_insts {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+# A footprint can cover more than one width (INVx1 and INVx2 on the top), so a resized start cell stays free.
+foreach inst $start_insts master $start_masters {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
     $inst setPlacementStatus LOCKED
   }
 }
