@@ -15,9 +15,10 @@ The block has three levels: four hardened `sketch_row` partitions (16 two-port 1
 The design is **not signed off**. Both partitions are: `sketch_row` and `flow_cache` each end SIGNOFF PASS (28
 passed) in a whole `signoff run` with `--record`, rebuilt from synthesis at their frozen outlines with the flow of
 `d86f381` (run record "Partitions signed off"). The top has not been signed off on these partitions. With the place
-hook of `3a72f7c` its global route finishes without overflow in 1,526 s (run record "Top middle channel
-congestion"), but its detailed route had not finished in this pass (57 markers after twelve iterations), so its
-figures below are still those of `d5808fb`. Each miss stands under "Open items" and in `signoff/pending`.
+hook of `3a72f7c` its global route finishes without overflow in 1,526 s, and with the clock trunk's spacing-only
+rule of `ecbe3b4` its detailed route ends with no marker in 1 h 53 min (run record "Top middle channel
+congestion"). Its ECO stage and sign-off on that route have not finished, so its figures below are still those of
+`d5808fb`. Each miss stands under "Open items" and in `signoff/pending`.
 
 ## Targets and measured results
 
