@@ -898,8 +898,9 @@ def prove_cut(start, base, cut, unit, abc, folder, seconds):
 # the rest are new gates, which take the nearest free spare of the same function within reach. Every load of
 # the cut moves to the new word. Nothing else is removed.
 class Patch:
-    def __init__(self, start, mapped, places, spares, reach, prefix):
+    def __init__(self, start, mapped, places, spares, reach, prefix, buffer=None):
         self.start = start
+        self.buffer = buffer
         self.mapped = mapped
         self.places = places
         self.spares = spares
@@ -927,6 +928,7 @@ class Patch:
         self.new_cells = {}
         self.new_nets = {}
         self.reused = {}
+        self.buffered = {}
         memo = {}
         names = set(self.start.netlist.cells) | set(self.start.driver) | set(self.start.loads)
         counter = [0]
@@ -993,6 +995,30 @@ class Patch:
             for load in loads:
                 self.connections[load] = net
 
+        # A database net that the patch would load with more than the limit, most often a register's output,
+        # feeds the patch through a buffer of its own, so that the old logic on that net keeps its delay.
+        if self.buffer:
+            master, limit = self.buffer
+            cell = self.start.library[master]
+            pins = defaultdict(list)
+            for name, (gate_master, origin, wiring, _) in self.new_cells.items():
+                if gate_master == "tie":
+                    continue
+                for pin, net in wiring.items():
+                    if net not in self.new_nets and not (origin == "select" and pin == "A1"):
+                        pins[net].append((name, pin))
+            for net, members in sorted(pins.items()):
+                if len(members) <= limit:
+                    continue
+                name = fresh("")
+                copy = fresh("net_")
+                anchor = self.new_cells[members[0][0]][3]
+                self.new_cells[name] = (master, "buffer", {cell.inputs()[0]: net, cell.outputs()[0]: copy}, anchor)
+                self.new_nets[copy] = name
+                self.buffered[net] = len(members)
+                for member, pin in members:
+                    self.new_cells[member][2][pin] = copy
+
     def default_anchor(self):
         spots = [self.places[name] for name in self.spares if name in self.places]
         if not spots:
@@ -1048,7 +1074,7 @@ class Patch:
                 free[spare] = cell.table
         options = []
         for name, (master, origin, _, _) in self.new_cells.items():
-            if master == "tie" or origin == "select":
+            if master == "tie" or origin in ("select", "buffer"):
                 continue
             table = self.mapped.library[master].table
             for spare, spare_table in free.items():
@@ -1306,7 +1332,8 @@ def cut_patch(start, library, spec, unit, places, spares, args, folder):
     mapped_netlist = synthesise([spec, wrapper], "eco_cut_wrapper", args, folder)
     mapped = Model(mapped_netlist, library, {}, [], [])
     mapped.signatures(lambda key: start.signature[bound[split_bit(key[len("port:"):])[1]]])
-    patch = Patch(start, mapped, places, spares, args.reach, args.prefix)
+    buffer = (args.input_buffer, args.input_loads) if args.input_buffer else None
+    patch = Patch(start, mapped, places, spares, args.reach, args.prefix, buffer)
     patch.build(moves, {mapped_netlist.resolve(f"x[{index}]"): net for index, net in enumerate(bound)}, select_wiring)
     patch.settle()
 
@@ -1328,6 +1355,7 @@ def cut_patch(start, library, spec, unit, places, spares, args, folder):
     lines += [
         f"moved pins {len(moved)} on {len({instance for instance, _ in moved})} cells",
         f"reused nets {len(set(patch.reused.values()))}",
+        f"input buffers {len(patch.buffered)}",
         f"logic cells {len(patch.new_cells)}",
         f"spares taken {len(patch.spare_of)}",
         f"new cells {new}",
@@ -1393,6 +1421,8 @@ def main():
     parser.add_argument("--abc-script", help="ABC script of the patch mapping")
     parser.add_argument("--abc-constr", help="driving cell and load of the patch mapping")
     parser.add_argument("--extra-map", help="Yosys techmap file of the patch's adders")
+    parser.add_argument("--input-buffer", help="buffer between a database net and the patch's loads on it")
+    parser.add_argument("--input-loads", type=int, default=4, help="most patch loads on a database net unbuffered")
     args = parser.parse_args()
 
     if args.changed:

@@ -86,7 +86,7 @@ def arguments(folder, **changes):
                   period=500.0, yosys="yosys", abc="yosys-abc", abc_script=None, abc_constr=None, extra_map=None,
                   proof_seconds=60.0, base_module="eco_cut_base", patch_module="eco_cut_patch", word=["w", "d"],
                   reach=30000.0, prefix="eco_", tie_low="TIELOx1_ASAP7_75t_R", tie_high="TIEHIx1_ASAP7_75t_R",
-                  select=[])
+                  select=[], input_buffer=None, input_loads=4)
     values.update(changes)
     return argparse.Namespace(**values)
 
@@ -195,6 +195,22 @@ def test_select_cells_take_the_old_value(tiny, library):
     assert failed == [], summary
     with pytest.raises(SystemExit, match="is not a select"):
         eco_cones.cut_patch(start, library, spec, "u.", places, [], arguments(folder, select=selects[::-1]), folder)
+
+
+def test_input_buffers_take_the_patch_loads(tiny, library):
+    folder, start, gold, spec, places = tiny
+    changed = changed_endpoints(gold, start)
+    options = arguments(folder, input_buffer="BUFx2_ASAP7_75t_R", input_loads=0)
+    patch, lines = eco_cones.cut_patch(start, library, spec, "u.", places, [], options, folder)
+    buffers = {name: wiring for name, (_, origin, wiring, _) in patch.new_cells.items() if origin == "buffer"}
+    assert buffers and f"input buffers {len(buffers)}" in lines
+    assert {wiring["A"] for wiring in buffers.values()} == set(patch.buffered)
+    for name, (_, origin, wiring, _) in patch.new_cells.items():
+        if origin not in ("buffer", "tie"):
+            assert not set(wiring.values()) & set(patch.buffered), name
+    patched = eco_cones.Model(patch.apply("TIELOx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R"), library, HOLDS, [], [])
+    summary, failed = eco_cones.check(gold, start, patched, changed, "yosys-abc", 60)
+    assert failed == [], summary
 
 
 def test_wrong_patch_fails_the_proof(tiny, library):
