@@ -11,6 +11,11 @@ set eco_spares {spare_*}
 # gate's place is taken.
 set eco_spare_reach 10            ;# um, farthest spare that a new cell may take
 set eco_proof_seconds 600         ;# ABC's share of the endpoint comparison
+set eco_patch_setup_margin 30     ;# ps, in the sizing of the patch's own cells
+# The registers are SDFHx1 and can't grow. A net of the row that the patch would load more than four times
+# (nine on the output of target[10], which then took 146 ps from its clock) feeds the patch through a buffer.
+set eco_input_buffer BUFx2_ASAP7_75t_L
+set eco_input_loads 4
 
 # The count select of the update unit, where the function changes. Where synthesis merged a bit of the select
 # into its loads, the bit is cut at the write data and at the input of the count output register instead.

@@ -48,8 +48,9 @@ puts [exec {*}$cones patch --gold $build/synth.v --start $build/eco_start.v --ch
   {*}[concat {*}[lmap master $eco_cut_select {list --select $master}]] \
   {*}[concat {*}[lmap pattern $dont_use {list --dont-use $pattern}]] --period $synth_period \
   --abc-script $::env(FLOW_HOME)/scripts/abc_speed.script --abc-constr $build/abc.constr \
-  --extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v --proof-seconds $eco_proof_seconds \
-  --out $build/eco_patch.tcl --report $reports/eco_patch.txt 2>@1]
+  --extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v --input-buffer $eco_input_buffer \
+  --input-loads $eco_input_loads --proof-seconds $eco_proof_seconds --out $build/eco_patch.tcl \
+  --report $reports/eco_patch.txt 2>@1]
 
 # NETS BEFORE THE PATCH
 # A net's pins with each cell's master and place, to find the nets that the patch changed.
@@ -88,6 +89,7 @@ foreach net [$block getNets] {
   dict set net_by_name [plain [$net getName]] $net
 }
 set new_cells {}
+set new_names [dict create]
 set spares_taken {}
 
 proc eco_net {name} {
@@ -96,8 +98,9 @@ proc eco_net {name} {
 }
 
 proc eco_cell {name master x y} {
-  global block inst_by_name new_cells
+  global block inst_by_name new_cells new_names
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  dict set new_names $name 1
   set box [$cell getBBox]
   $cell setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
   $cell setPlacementStatus PLACED
@@ -144,6 +147,25 @@ source $build/eco_patch.tcl
 global_connect
 puts "eco_patch: [llength $new_cells] cells added, [llength $spares_taken] spares taken"
 
+# SIZING
+# The patch is mapped without its loads, so its gates come out at the smallest drive, with fanouts up to nine.
+# They are sized and given their threshold voltage here on placement estimates, with every start cell held.
+set_wire_estimates
+estimate_parasitics -placement
+report_stage_timing patch_mapped
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -setup -setup_margin $eco_patch_setup_margin -skip_last_gasp -skip_buffer_removal \
+  -sequence "sizeup,vt_swap"
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
 # PLACEMENT
 # Only the new cells move in legalisation. Every other cell is locked for it and gets its status back.
 set locked {}
@@ -158,6 +180,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+estimate_parasitics -placement
+report_stage_timing patch
 
 # PROOF
 # Endpoints outside the patch must hash as before, and the changed ones must equal the new netlist.
