@@ -7,7 +7,7 @@ source flow/lib/route.tcl
 # only the new cells. The incremental global route is left out, because on the patched row it stopped the
 # setup repair in its first move (GRT-0703), and the nets that the repair changed get their guides from a
 # global route of the whole row instead.
-foreach {name value} {eco_slew_margin 10 eco_hold_margin 10 eco_setup_margin 0} {
+foreach {name value} {eco_slew_margin 10 eco_hold_margin 10 eco_setup_margin 0 eco_patch_setup_margin 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -64,12 +64,28 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -match_cell_footprint} message]} {
   puts "eco_repair: hold repair stopped: $message"
 }
+
+# The patch's own cells may change size first, with every other cell held. Start cells then change only
+# their threshold voltage.
+set held {}
+foreach inst $start_insts {
+  if {![string match eco_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -setup -setup_margin $eco_patch_setup_margin -skip_last_gasp -skip_buffer_removal \
+  -sequence "sizeup,vt_swap"
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal -match_cell_footprint \
   -sequence "vt_swap,sizeup_match,swap,buffer"
 
 # PLACEMENT
+# The patch's cells may move, since a larger size can overlap a neighbour.
 foreach inst $start_insts {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
