@@ -12,6 +12,9 @@ set eco_spares {spare_*}
 set eco_spare_reach 10            ;# um, farthest spare that a new cell may take
 set eco_proof_seconds 600         ;# ABC's share of the endpoint comparison
 set eco_patch_setup_margin 30     ;# ps, in the sizing of the patch's own cells
+# The detailed route of the nets that the repair changed took 9.5 ps from its estimate on the first cut-point
+# patch, so the start cells' threshold swaps aim above zero.
+set eco_setup_margin 10           ;# ps
 # The registers are SDFHx1 and can't grow. A net of the row that the patch would load more than four times
 # (nine on the output of target[10], which then took 146 ps from its clock) feeds the patch through a buffer.
 set eco_input_buffer BUFx2_ASAP7_75t_L
