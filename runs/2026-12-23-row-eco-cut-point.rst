@@ -373,3 +373,259 @@ Not done
   patch held its report (``make -o``), since the tool changed in its patch step only, and the 1,110 changed
   endpoints are the same in all three runs of the comparison.
 * The ECO top was not rebuilt on this row, and no hand-off view was written.
+
+Second pass: the patch sized for its loads
+------------------------------------------
+
+The first pass (flow of ``aa3fdc2``) missed setup at SS by 8.5 ps. We looked at its worst path on the final
+database, with each cell's place:
+
+.. code-block:: text
+
+   u_update.length[3]_reg/QN    317.7
+   rebuffer9457/Y               384.5   (120.91, 54.81)   start buffers, 67 ps
+   eco_59/Y   XNOR2x1           420.3   (119.18, 57.78)
+   eco_53/Y   OR4x1             476.8   (118.69, 59.13)
+   eco_37/Y   AO221x1           537.0   (119.18, 63.99)   7 loads
+   eco_181/Y  BUFx3             623.2   (117.61, 75.87)
+   eco_235/Y  AOI21x1           682.8   (115.88, 78.30)   9 loads, 116 ps slew
+   eco_459/Y  AO21x1            747.7   (116.42, 79.92)   6 loads, 78 ps slew
+   eco_select_723/Y AO21x2      816.3   (117.61, 81.54)
+   wdata_in[54]                1104.6   slack -8.5
+
+   u_update.target[10]_reg/QN   20 loads  15.8 fF  200.5 ps slew  148.5 ps
+
+The nine gates of the patch take 432 ps, and only 7.5 ps of that is wire. The gates lie within 4 um across and
+24 um along the update unit, so placement is not the cause. Nor is the adder a ripple. The flow's Kogge-Stone
+map feeds ABC, and the carry into bit 16 of the halved add comes out of six levels (XNOR2, OR4, AO221, AO21,
+BUFx3, AOI21). The delay is in the drives. ABC maps the patch without its loads (a BUFx2 driver and 3.9 fF),
+so every gate is the smallest of its kind, and the repair sizes only within a footprint, which in this kit is a
+threshold swap, so none of them grew. The patch also loads the update unit's registers, which are SDFHx1 and
+can't grow. It took ``target[10]`` from 11 loads to 20 and its clock-to-output to 148.5 ps, on every path from
+that register, the old logic's included. In the signed-off row the same write-data pin had +71.9 ps, and its
+count reached the write-data buffer 100 ps before the select does now.
+
+We changed three things:
+
+* ``eco_patch`` sizes the patch's own cells and sets their threshold voltage, on placement estimates and before
+  legalisation, with every start cell marked dont_touch (``eco_patch_setup_margin``, 30 ps). The stage now
+  reports its timing as mapped (``patch_mapped``) and after legalisation (``patch``).
+* ``eco_cones.py patch`` puts a buffer (``eco_input_buffer``, BUFx2) between a net of the row and its patch
+  loads when the patch would add more than ``eco_input_loads`` (four). Eight nets took one, among them the
+  outputs of ``target[10]``, ``target[9]`` and ``length[8]``.
+* ``eco_repair`` first sizes the patch's cells freely on the extracted parasitics, with the start cells held,
+  and lets them move in legalisation. The threshold swaps of the start cells follow at a margin of 10 ps
+  (``eco_setup_margin``), since the route after the first pass's repair lost 9.5 ps against its estimate.
+
+The adder map and the select cells were kept. Scratch trials on the first pass's ``patch.odb`` (placement
+estimates, -62.4 ps as it stood) chose between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on the first pass's patch
+     - setup WNS at SS, placement estimate
+   * - as patched
+     - -62.4 ps
+   * - threshold swaps of the patch's cells only
+     - -10.0 ps
+   * - sizing and threshold swaps of the patch's cells
+     - -6.6 ps
+   * - the same with buffering allowed
+     - -6.4 ps (15 buffers, ``target[10]`` still at 20 loads)
+   * - sizing, then footprint repair of the start cells at 20 ps
+     - +29.0 ps
+
+With sizing alone the stage ended at -6.0 ps, still on ``target[10]`` with 20 loads. With the input buffers it
+ended at +4.4 ps, so both went in. A re-read of the extracted parasitics after the repair was looked at as a
+check on its estimate, but nets that the repair had split took wrong values from the old SPEF, so it is not used.
+
+The second pass ran the whole ECO level from the comparison on with the flow of ``bf96ac8``. The comparison
+found the same 1,110 changed endpoints, and the patch was proved in the first attempt on the netlist and on the
+legalised database (``endpoints 8891 same 7780 proved 1111 failed 0``). The repair's log:
+
+.. code-block:: text
+
+   slow   setup wns    -31.0 ps  tns     -573.8 ps  hold wns     38.1 ps
+       final |       0 |      71 |        0 |      0 |     0 |    +0.0% |  -25.723 |    -1387.3 |     -173.6 |    207 | bank\[0\].u_sram.u_macro/wdata_in[17]
+   [INFO RSZ-0051] Resized 71 instances: 10 up, 0 up match, 0 down, 61 VT
+       final |       0 |      30 |       10 |      0 |     0 |    +0.0% |   10.100 |    -1239.0 |        0.0 |      0 | cnt_value\[14\]_reg/D
+   [INFO RSZ-0051] Resized 30 instances: 10 up, 0 up match, 0 down, 20 VT
+   eco_repair: 15 cells added, 312 nets to route again
+
+The first call of the setup repair sized the patch's cells (71, 10 of them up), and the second swapped 20 start
+cells and added 10 buffers. OpenROAD's count of upsized cells runs on across the two calls.
+
+The worst paths now start in the old logic of the count and pass the select on its old input. The halved add no
+longer limits. A report on the final database gives the pin of the first pass's worst path, ``bank[10]``
+``wdata_in[54]``, +33.3 ps, with its select's output at 774.4 ps against 816.3 ps. The worst path of the final stage:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by core_clk)
+   Endpoint: cnt_value[27]_reg
+     4    5.7   35.3   63.5  981.7 v eco_387/Y (OR3x2_ASAP7_75t_SL)
+     1    2.0   19.4   30.2 1069.0 ^ eco_select_501/Y (OA21x2_ASAP7_75t_SL)
+                                6.4   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (``aa3fdc2``)
+     - second pass (``bf96ac8``)
+   * - patch stage, as mapped and after sizing
+     - not reported
+     - -51.0 ps, +4.4 ps
+   * - repair, extracted parasitics before it
+     - -83.6 ps
+     - -31.0 ps
+   * - repair, its own estimate at the end
+     - +1.0 ps
+     - +10.1 ps
+   * - setup WNS at SS, final stage
+     - -8.5 ps
+     - +6.4 ps
+   * - setup TNS at SS
+     - -79.8 ps
+     - 0
+   * - hold WNS at SS
+     - +37.8 ps
+     - +39.4 ps
+   * - setup WNS at FF
+     - +166.3 ps
+     - +166.6 ps
+   * - hold WNS at FF
+     - +5.5 ps
+     - +5.5 ps
+   * - cells of the patch
+     - 379
+     - 387 (8 input buffers)
+   * - cells added by the repair
+     - 9
+     - 15
+   * - nets routed again, after the patch and after the repair
+     - 505, 213
+     - 513, 312
+   * - markers after the first pass, second route
+     - 1,665
+     - 1,276 (then 192, 99, 0)
+   * - detailed routes
+     - 2,432 s, 2,482 s
+     - 2,326 s, 2,397 s
+   * - change count
+     - 515 (1.888%)
+     - 507 (1.859%)
+
+Both detailed routes ended without markers or antenna violations. The first one read 996 markers after its
+first pass; its later counts were not kept, because the second route writes the same log. ``make
+check-eco-changes`` on the new ``final.def``:
+
+.. code-block:: text
+
+     added                  402
+     removed                  0
+     resized                 20
+     reconnected             85
+     total changed          507
+   PASS eco_share 1.859% <5%  507 of 27,274 instances of sketch_row changed
+
+The 402 added cells are the 387 of the patch and the 15 of the repair. The 20 resized ones are the repair's
+threshold swaps of start cells, so the sizing of the patch's cells held every start cell as intended. The unit
+tests of the netlist tool pass (10, one of them new for the input buffers).
+
+Sign-off of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the whole sign-off (1.6d) on the databases of ``bf96ac8`` as ``signoff run signoff/sketch_row_eco.toml -j
+4``. It took 22 minutes and ended:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 405 s
+           fail pending/*: nothing fails under the pending row sketch_row_eco:slack: remove the row
+   OPEN  equiv        5 of 6 items passed, 941 s
+           error registers: 96 of 2076 registers' next states are undecided: u_hash.partial[0]_reg, ...
+   PASS  frozen       6 of 6 items passed, 201 s
+   SIGNOFF FAIL sketch_row_eco (not signed off): 27 passed; failed: slack; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every timing item passed, and slack failed only on its pending row. With the row removed, ``--only slack`` passed
+36 of 36 items in 153 s, so the whole sign-off of this database would end open on equiv alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - first pass (``aa3fdc2``)
+     - second pass (``bf96ac8``)
+   * - setup at SS (func)
+     - -8.5 ps, 24 of 5,569 endpoints
+     - +3.4 ps, ``rst_n`` to ``cnt_value[27]_reg/D``
+   * - hold at SS
+     - +37.8 ps
+     - +39.4 ps
+   * - setup at FF
+     - +166.3 ps
+     - +166.8 ps
+   * - hold at FF
+     - +5.5 ps
+     - +5.5 ps
+   * - cells added, removed, resized, moved
+     - 388, 0, 49, 0
+     - 402, 0, 20, 0
+   * - nets rerouted
+     - not noted
+     - 705
+   * - verdict
+     - FAIL on slack and equiv
+     - FAIL on the pending row only, open on equiv
+
+Sign-off reads setup 3.0 ps worse than the final stage (+3.4 against +6.4 ps), where the first pass read the
+same figure in both. Placement, routing, LVS, DRC, electrical, gate simulation, bench, mutants, power and IR
+drop passed too, and so did the frozen check (ports, pins, pin order, outline, placement and clock tree, 0
+changes each).
+
+Equivalence of the key hash
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's equivalence compares the final netlist with a fresh synthesis of the patched RTL, and the key hash's
+``u_hash.partial`` registers stay undecided with sign-off 1.6d as with the version before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - undecided registers
+     - time
+   * - ``--only equiv``, default patience
+     - first pass (``aa3fdc2``)
+     - 96 of 2,076
+     - 637 s
+   * - ``--only equiv``, ``patience = 10``
+     - first pass (``aa3fdc2``)
+     - 95 of 2,076
+     - 802 s
+   * - whole sign-off, default patience
+     - second pass (``bf96ac8``)
+     - 96 of 2,076
+     - 941 s
+
+The patience of 10 was a scratch setting in the level's configuration, taken out again after the run and not
+committed. Patience moved one register out of 96, as three did before, so it does not settle them. The ABC
+command in the check's folder named the same conflict limit (``&sat -C 50000``) in both runs. Both runs at the
+default patience left the same 96 registers, and the one that ``patience = 10`` decided was
+``u_hash.partial[42]_reg``. The item stays in ``signoff/pending`` with these figures.
+
+Still open
+~~~~~~~~~~
+
+* Equivalence of the 96 key-hash registers, as above. A proof of them needs another engine or a hint from the
+  hash's structure, and was not tried.
+* Setup at SS meets by 3.4 ps at sign-off. The worst paths run from the old count logic through a select's old
+  input, and from ``rst_n`` through the patch into ``cnt_value``, so the next margin would come from the start
+  cells on those paths, which the ECO may only swap in threshold.
+* The first detailed route's marker counts after its first pass (996) were kept, the later ones were not.
+* The comparison ran with a level setup that did not yet hold ``eco_setup_margin``. It reads no repair setting,
+  and the make run did not evaluate its stamp again, so a later ``make`` will run it once more.
+* The patch still takes no spare, and the ECO top and hand-off views were not rebuilt on this row.
