@@ -140,10 +140,10 @@ from the sign-off runs of the flow of `d86f381`, the top's from those of `d5808f
 * The aging ECO has its specification, review, RTL and bench patches, configurations, passing benches, the change
   count (`checks/eco_changes`, run record "ECO change count on the row") and a scripted database ECO
   (`make eco-sketch_row_eco`). The ECO now patches at the count select (run record "Row ECO at the count select"):
-  it is proved against the ECO netlist at every endpoint, routes without markers and changes 1.888% of the row's
-  instances. Setup misses by 8.5 ps at SS on 24 write-data endpoints after the repair's detailed route, and
-  equivalence leaves the untouched key hash's 96 registers undecided, so the ECO row's sign-off fails on slack and
-  equiv. There is no signed-off ECO row, ECO top, hand-off view set or release yet.
+  it is proved against the ECO netlist at every endpoint, routes without markers and changes 1.859% of the row's
+  instances. With the patch's own cells sized for their loads and its busiest register inputs buffered, setup meets
+  at SS by 3.4 ps at sign-off. Equivalence still leaves the untouched key hash's 96 registers undecided, so the ECO
+  row's sign-off stays open on equiv. There is no signed-off ECO row, ECO top, hand-off view set or release yet.
 * The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
   epoch advance (the status register shows it), and an eviction chain that reaches eight moves loses its last entry
   until that flow crosses the threshold again.
