@@ -7,7 +7,7 @@ source flow/lib/route.tcl
 # only the new and the resized cells. The incremental global route is left out, because on the patched row and
 # on the top it stopped the setup repair in its first move (GRT-0703), and the nets that the repair changed get
 # their guides from a global route of the whole level instead.
-foreach {name value} {eco_slew_margin 10 eco_hold_margin 10 eco_setup_margin 0} {
+foreach {name value} {eco_slew_margin 10 eco_hold_margin 10 eco_setup_margin 0 eco_patch_setup_margin 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -65,13 +65,30 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -match_cell_footprint} message]} {
   puts "eco_repair: hold repair stopped: $message"
 }
+
+# The patch's own cells may change size first, with every other cell held. Start cells then change only
+# their threshold voltage.
+set held {}
+foreach inst $start_insts {
+  if {![string match eco_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -setup -setup_margin $eco_patch_setup_margin -skip_last_gasp -skip_buffer_removal \
+  -sequence "sizeup,vt_swap"
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal -match_cell_footprint \
   -sequence "vt_swap,sizeup_match,swap,buffer"
 
 # PLACEMENT
-# A footprint can cover more than one width (INVx1 and INVx2 on the top), so a resized start cell stays free.
+# A footprint can cover more than one width (INVx1 and INVx2 on the top), and the patch's cells may be sized
+# up, so those stay free.
 foreach inst $start_insts master $start_masters {
-  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master &&
+      ![string match eco_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
