@@ -119,12 +119,15 @@ from the sign-off runs of the flow of `d86f381`, the top's from those of `d5808f
   and the RTL change after freeze added 1,233 cells, so both can't hold.
 * `hhm_top`: not signed off on the new partitions. The place hook of `3a72f7c` (op bus and lookup key in their
   channel rows, buffers at the cache's west pins, buffers beside the blocks lifted into the channels) takes the first
-  global route's overflow from 10,313 to 1,173, and the global-route stage ends with none after 1,526 s, at -40.8 ps
-  of setup at SS on ten `op_query_reg` to `statistics` paths whose launch and capture clocks stand 92 ps apart (run
-  record "Top middle channel congestion"). Its detailed route took 51 minutes for the first pass (7,162 markers) and
-  stood at 57 markers after twelve iterations (about 2 h 50 min). It was stopped there, since its last iteration
-  alone took 22 minutes and 52 were left. The middle channel's gcells average 91% of their capacity in the global
-  route.
+  global route's overflow from 10,313 to 1,173, and the global-route stage ends with none. The trunk's double-width
+  rule left Rect Only markers on M5 that no router iteration removed; with double spacing at the layers' own width
+  (`ecbe3b4`) the detailed route ends with no marker in 1 h 53 min, still 100 minutes of it in the first pass and
+  the first iteration, because the middle channel's gcells average 91% of their capacity (run record "Top middle
+  channel congestion"). Setup misses at SS on the descriptor counter of the statistics: -20.7 ps on the route
+  stage's extracted parasitics and -12.6 ps on the ECO repair's estimate (`c04295e`). Its event (`op_valid` without
+  `op_query`) leaves the decision flops at the west end of the middle channel and crosses the die unregistered into
+  the counter's carry chain. The statistics register `pr_drop` before its adder for the same reason, and the same
+  register for this event is the planned fix.
 * `hhm_top` ir: a `tool:` row. Sign-off's analysis puts each partition's whole power at one node at its centre,
   which gives its 10.66%; the same solver with the power over the partitions' M6-M7 arrays gives 1.73% for the
   partitions (`flow/scripts/top_ir_estimate.tcl`, run record "Top IR drop: where the partitions' current enters").
