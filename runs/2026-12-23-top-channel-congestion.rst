@@ -312,6 +312,27 @@ was. On the route stage's extracted parasitics the top read -20.7 ps of setup at
 endpoints, all in the descriptor counter of the statistics, as at global route), +201.6 ps at FF, and +34.5 / +9.5 ps of hold
 at SS and FF.
 
+ECO stage on the routed top
+---------------------------
+
+The base's ECO stage (``flow/stages/eco.tcl``) stopped in the first move of its setup repair, under the
+incremental global route, with the same error that the ECO row had met::
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -20.739 | -6703.9 | -89.5 | 8 | statistics\[31\]_reg/D
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The top now takes the ECO level's repair and reroute (``ebeb613``): no incremental route, sizes only within a
+footprint, a global route of the whole top for the changed nets, and a detailed route of those nets alone. Its
+legalisation then failed on two ``INVx1`` that the footprint match had made ``INVx2``, which is wider, while every
+start cell was locked (DPL-0033). A start cell that the repair resized is now left free (``c04295e``).
+
+The repair fixed the slews (28 buffers on 26 nets) and hold (one buffer), and took setup at SS from -20.7 to
+-12.6 ps on its own estimate, with 32 cells added and 78 nets to route again. The descriptor counter stays short,
+because its enable crosses the die from the decision flops at the west end of the middle channel into the
+counter's carry chain, and a footprint-bound repair can't shorten that. The statistics register ``pr_drop``
+before its adder for this reason. Registering the descriptor event in the same way is an RTL change after freeze,
+which takes the bench, mutants and coverage again and a new top build, so it waits for the next build of the top.
+
 .. figure:: hhm_top_groute_congestion.png
 
    Global route of the top after repair (``3a72f7c``): use of each gcell, the middle channel at the top of the

@@ -250,7 +250,8 @@ Records:
 * ``2026-12-22-top-grid.rst``: the supply vias over each partition and a hand estimate of the top's drop
 * ``2026-12-23-top-channel-congestion.rst``: the top's first global route, the op bus buffers along the middle
   channel's edges and their spread over its rows, then the config bus, the lookup key's way to the cache and the
-  buffers beside the blocks, and the global route of the top on the signed-off partitions
+  buffers beside the blocks, the global route of the top on the signed-off partitions, the clock trunk's rule that
+  left Rect Only markers in the detailed route, and the top's ECO stage
 * ``2026-12-23-top-ir-reading.rst``: where sign-off's IR analysis puts a partition's current, the same solver with
   the current over the partitions' supply pins, the top's own cells in the south-west corner, and grid trials
 * ``2026-12-23-partition-signoff.rst``: both partitions at their frozen outlines, signed off whole
