@@ -333,6 +333,12 @@ counter's carry chain, and a footprint-bound repair can't shorten that. The stat
 before its adder for this reason. Registering the descriptor event in the same way is an RTL change after freeze,
 which takes the bench, mutants and coverage again and a new top build, so it waits for the next build of the top.
 
+The detailed route of the 78 changed nets (``eco_reroute``, all other wires kept) took 52 minutes for its first
+pass, which still walks every tile of the die, and left 727 markers, most of them shorts and end-of-line keep-outs
+on M2 to M5 beside the new buffers in the full channels. It was stopped during its first iteration at the end of
+this pass, so the top has no ECO, final or GDS database on this route, and neither its sign-off, the flat
+clock-tree and timing checks, their bad-value runs, nor the top IR check on a final database were run.
+
 .. figure:: hhm_top_groute_congestion.png
 
    Global route of the top after repair (``3a72f7c``): use of each gcell, the middle channel at the top of the

@@ -127,7 +127,8 @@ from the sign-off runs of the flow of `d86f381`, the top's from those of `d5808f
   stage's extracted parasitics and -12.6 ps on the ECO repair's estimate (`c04295e`). Its event (`op_valid` without
   `op_query`) leaves the decision flops at the west end of the middle channel and crosses the die unregistered into
   the counter's carry chain. The statistics register `pr_drop` before its adder for the same reason, and the same
-  register for this event is the planned fix.
+  register for this event is the planned fix. The detailed route of the repair's 78 nets took 52 minutes for its
+  first pass (727 markers) and was stopped in its first iteration, so the top has no final database on this route.
 * `hhm_top` ir: a `tool:` row. Sign-off's analysis puts each partition's whole power at one node at its centre,
   which gives its 10.66%; the same solver with the power over the partitions' M6-M7 arrays gives 1.73% for the
   partitions (`flow/scripts/top_ir_estimate.tcl`, run record "Top IR drop: where the partitions' current enters").
