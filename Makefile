@@ -26,14 +26,25 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl
 SDC = $(or $(SDC_$(1)),constraints/$(1)_func.sdc)
 SETUP = flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
+# Each level runs at a pinned thread count, because placement and routing repeat exactly only at the same
+# count, and the count is a setting of every stage from global placement on. The partitions build side by
+# side and the top alone.
+LEVEL_THREADS_sketch_row := 7
+LEVEL_THREADS_flow_cache := 7
+LEVEL_THREADS_hhm_top := 8
+LEVEL_THREADS_sketch_row_eco := 7
+LEVEL_THREADS_hhm_top_eco := 8
+level_threads = $(or $(LEVEL_THREADS_$(1)),$(THREADS))
+THREAD_SETTING = --setting threads=$(call level_threads,$(1))
+
 # Runs a stage in OpenROAD and adds its run time to build/LEVEL/logs/times.txt. A fourth argument adds
 # options of OpenROAD's own. The session's own output is kept beside its log, because a stopped session never
 # writes the last 8 KB of the log.
 define openroad_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@start=$$(date +%s); \
-	LEVEL=$(1) THREADS=$(THREADS) PYTHON=$(PYTHON) SDC=$(call SDC,$(1)) $(3) \
-	  $(OPENROAD) -exit -no_init $(4) -threads $(THREADS) -log build/$(1)/logs/$(2).log flow/stages/$(2).tcl \
+	LEVEL=$(1) THREADS=$(call level_threads,$(1)) PYTHON=$(PYTHON) SDC=$(call SDC,$(1)) $(3) \
+	  $(OPENROAD) -exit -no_init $(4) -threads $(call level_threads,$(1)) -log build/$(1)/logs/$(2).log flow/stages/$(2).tcl \
 	  > build/$(1)/logs/$(2).out 2>&1 || { tail -20 build/$(1)/logs/$(2).out; exit 1; }; \
 	echo "$(2) $(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt; \
 	tail -3 build/$(1)/logs/$(2).log
@@ -71,14 +82,14 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 	$$(call openroad_stage,$(1),floorplan)
 
 build/$(1)/gplace.stamp: build/$(1)/floorplan.odb FORCE
-	@$(STAMP) $$@ build/$(1)/floorplan.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/gplace.tcl $(call SETUP,$(1)) \
+	@$(STAMP) $$@ $(call THREAD_SETTING,$(1)) build/$(1)/floorplan.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/gplace.tcl $(call SETUP,$(1)) \
 	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/gplace.tcl) $$(BLOCK_VIEWS_$(1))
 
 build/$(1)/gplace.odb: build/$(1)/gplace.stamp
 	$$(call openroad_stage,$(1),gplace)
 
 build/$(1)/place.stamp: build/$(1)/gplace.odb FORCE
-	@$(STAMP) $$@ build/$(1)/gplace.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/place.tcl $(call SETUP,$(1)) \
+	@$(STAMP) $$@ $(call THREAD_SETTING,$(1)) build/$(1)/gplace.odb $(call SDC,$(1)) $(FLOW_LIB) flow/stages/place.tcl $(call SETUP,$(1)) \
 	  $$(wildcard flow/$(1)/place.tcl) $$(BLOCK_VIEWS_$(1))
 
 build/$(1)/place.odb: build/$(1)/place.stamp
@@ -138,14 +149,14 @@ final-$(1): build/$(1)/final.gds
 gds-$(1): build/$(1)/final.gds
 
 build/$(1)/cts.stamp: build/$(1)/place.odb FORCE
-	@$(STAMP) $$@ build/$(1)/place.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/cts.tcl \
+	@$(STAMP) $$@ $(call THREAD_SETTING,$(1)) build/$(1)/place.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/cts.tcl \
 	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	$$(call openroad_stage,$(1),cts)
 
 build/$(1)/groute.stamp: build/$(1)/cts.odb FORCE
-	@$(STAMP) $$@ build/$(1)/cts.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/groute.tcl \
+	@$(STAMP) $$@ $(call THREAD_SETTING,$(1)) build/$(1)/cts.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/groute.tcl \
 	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
 
 # The router's congestion map is drawn only in a session with the GUI, which runs off screen here.
@@ -158,24 +169,24 @@ build/$(1)/reports/groute_congestion.png: build/$(1)/groute.odb flow/scripts/con
 	  $$(foreach block,$$(PICTURE_BLOCKS_$(1)),--lef build/$$(block)/$$(block).lef --macro $$(block))
 
 build/$(1)/route.stamp: build/$(1)/groute.odb FORCE
-	@$(STAMP) $$@ build/$(1)/groute.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/route.tcl \
+	@$(STAMP) $$@ $(call THREAD_SETTING,$(1)) build/$(1)/groute.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/route.tcl \
 	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
 
 build/$(1)/route.odb: build/$(1)/route.stamp
 	$$(call openroad_stage,$(1),route)
 
 build/$(1)/eco.stamp: build/$(1)/route.odb FORCE
-	@$(STAMP) $$@ build/$(1)/route.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
-	  flow/stages/$$(or $$(ECO_REPAIR_$(1)),eco).tcl flow/stages/$$(or $$(ECO_ROUTE_$(1)),eco_route).tcl \
+	@$(STAMP) $$@ $(call THREAD_SETTING,$(1)) build/$(1)/route.odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
+	  flow/stages/$$(or $$(ECO_REPAIR_$(1)),eco).tcl flow/stages/eco_reroute.tcl \
 	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	$$(call openroad_stage,$(1),eco_extract)
 	$$(call openroad_stage,$(1),$$(or $$(ECO_REPAIR_$(1)),eco))
-	$$(call openroad_stage,$(1),$$(or $$(ECO_ROUTE_$(1)),eco_route),$$(ECO_ROUTE_SETTINGS_$(1)))
+	$$(call openroad_stage,$(1),eco_reroute,ROUTE_FROM=eco_groute ROUTE_TO=eco)
 
 build/$(1)/final.stamp: build/$(1)/$$(FINAL_SOURCE_$(1)).odb FORCE
-	@$(STAMP) $$@ build/$(1)/$$(FINAL_SOURCE_$(1)).odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
+	@$(STAMP) $$@ $(call THREAD_SETTING,$(1)) build/$(1)/$$(FINAL_SOURCE_$(1)).odb $(call SDC,$(1)) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
 	  $(call SETUP,$(1)) $$(BLOCK_VIEWS_$(1)) $$(BLOCK_LIBS_$(1))
 
 build/$(1)/final.odb: build/$(1)/final.stamp
@@ -204,8 +215,6 @@ FINAL_SOURCE_hhm_top = eco
 # The top's setup repair stopped in its first move under the incremental global route (GRT-0703), as the ECO
 # row's had, so the top takes the ECO level's repair, with a global route of the whole top for the changed nets.
 ECO_REPAIR_hhm_top = eco_repair
-ECO_ROUTE_hhm_top = eco_reroute
-ECO_ROUTE_SETTINGS_hhm_top = ROUTE_FROM=eco_groute ROUTE_TO=eco
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
@@ -297,7 +306,7 @@ $(ECO_BUILD)/reports/eco_endpoints.txt: $(ECO_BUILD)/compare.stamp
 	$(call openroad_stage,sketch_row_eco,eco_compare)
 
 $(ECO_BUILD)/patch.stamp: $(ECO_BUILD)/reports/eco_endpoints.txt build/sketch_row/final.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/reports/eco_endpoints.txt build/sketch_row/final.odb $(ECO_BUILD)/synth.v \
+	@$(STAMP) $@ $(call THREAD_SETTING,sketch_row_eco) $(ECO_BUILD)/reports/eco_endpoints.txt build/sketch_row/final.odb $(ECO_BUILD)/synth.v \
 	  $(ECO_BUILD)/abc.constr $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/scripts/eco_cones.py \
 	  flow/stages/eco_patch.tcl flow/sketch_row_eco/cut.sv $(ECO_SETUP)
 
@@ -305,7 +314,7 @@ $(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.stamp
 	$(call openroad_stage,sketch_row_eco,eco_patch)
 
 $(ECO_BUILD)/route.stamp: $(ECO_BUILD)/patch.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/patch.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_reroute.tcl \
+	@$(STAMP) $@ $(call THREAD_SETTING,sketch_row_eco) $(ECO_BUILD)/patch.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_reroute.tcl \
 	  $(ECO_SETUP)
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.stamp
@@ -314,7 +323,7 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.stamp
 # The repair on extracted parasitics is the base's, with the start cells held in place and a global route of
 # the whole row in place of the incremental one; its detailed route keeps the unchanged wires.
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/route.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
+	@$(STAMP) $@ $(call THREAD_SETTING,sketch_row_eco) $(ECO_BUILD)/route.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
 	  flow/stages/eco_repair.tcl flow/stages/eco_reroute.tcl $(ECO_SETUP)
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
@@ -323,7 +332,7 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
 	$(call openroad_stage,sketch_row_eco,eco_reroute,ROUTE_FROM=eco_groute ROUTE_TO=eco)
 
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/eco.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl $(ECO_SETUP)
+	@$(STAMP) $@ $(call THREAD_SETTING,sketch_row_eco) $(ECO_BUILD)/eco.odb $(call SDC,sketch_row) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl $(ECO_SETUP)
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
 	$(call openroad_stage,sketch_row_eco,final,FINAL_SOURCE=eco)
@@ -359,14 +368,14 @@ SDC_hhm_top_eco = $(call SDC,hhm_top)
 eco-hhm_top_eco: $(TOP_ECO_BUILD)/final.gds
 
 $(TOP_ECO_BUILD)/views.stamp: build/hhm_top/final.odb $(ECO_BUILD)/sketch_row.lef build/flow_cache/flow_cache.lef FORCE
-	@$(STAMP) $@ build/hhm_top/final.odb $(call SDC,hhm_top) $(FLOW_LIB) flow/stages/eco_views.tcl $(TOP_ECO_SETUP) \
+	@$(STAMP) $@ $(call THREAD_SETTING,hhm_top_eco) build/hhm_top/final.odb $(call SDC,hhm_top) $(FLOW_LIB) flow/stages/eco_views.tcl $(TOP_ECO_SETUP) \
 	  $(TOP_ECO_VIEWS)
 
 $(TOP_ECO_BUILD)/route.odb: $(TOP_ECO_BUILD)/views.stamp
 	$(call openroad_stage,hhm_top_eco,eco_views)
 
 $(TOP_ECO_BUILD)/eco.stamp: $(TOP_ECO_BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(TOP_ECO_BUILD)/route.odb $(call SDC,hhm_top) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
+	@$(STAMP) $@ $(call THREAD_SETTING,hhm_top_eco) $(TOP_ECO_BUILD)/route.odb $(call SDC,hhm_top) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/eco_extract.tcl \
 	  flow/stages/eco_repair.tcl flow/stages/eco_reroute.tcl $(TOP_ECO_SETUP) $(TOP_ECO_VIEWS)
 
 $(TOP_ECO_BUILD)/eco.odb: $(TOP_ECO_BUILD)/eco.stamp
@@ -375,7 +384,7 @@ $(TOP_ECO_BUILD)/eco.odb: $(TOP_ECO_BUILD)/eco.stamp
 	$(call openroad_stage,hhm_top_eco,eco_reroute,ROUTE_FROM=eco_groute ROUTE_TO=eco)
 
 $(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP_ECO_BUILD)/eco.odb $(call SDC,hhm_top) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
+	@$(STAMP) $@ $(call THREAD_SETTING,hhm_top_eco) $(TOP_ECO_BUILD)/eco.odb $(call SDC,hhm_top) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
 	  $(TOP_ECO_SETUP) $(TOP_ECO_VIEWS)
 
 $(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/final.stamp

@@ -4,7 +4,7 @@ source flow/lib/route.tcl
 # ECO ON THE ROUTED DATABASE: REPAIR
 # The slew and hold misses that are left after detailed routing are repaired on the extracted parasitics that
 # the eco_extract session wrote. Only the cells that the repair adds or resizes move in legalisation, and only
-# the nets whose pins changed lose their wires and are routed again (in the eco_route session); every other
+# the nets whose pins changed lose their wires and are routed again (in the eco_reroute session); every other
 # wire stays as routed. Extraction, repair and detailed routing run in sessions of their own: extraction
 # drops the router's patches from the database in memory, and the detailed router crashed (segmentation
 # fault while reading the guides) in a first version that ran all three in one session.

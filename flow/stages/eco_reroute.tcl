@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/route.tcl
 
-# ECO ON THE SIGNED-OFF DATABASE: DETAILED ROUTE OF THE CHANGED NETS
+# ECO ON THE ROUTED DATABASE: DETAILED ROUTE OF THE CHANGED NETS
 # Only the nets without wires are routed; every other wire stays. The stage reads ROUTE_FROM and saves
 # ROUTE_TO, so that it serves after the patch and after the repair alike.
 read_views
@@ -31,6 +31,17 @@ proc message_nets {message} {
   return $nets
 }
 
+# A session started with ECO_ROUTE_FULL clears every signal net's wires and keeps the global route's guides,
+# which routed clean every time that the incremental route failed.
+set full [expr {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL)}]
+if {$full} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
@@ -54,7 +65,13 @@ for {set round 1} {1} {incr round} {
   }
   set nets [message_nets $message]
   if {$round == 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
-    error "detailed route stopped: $message"
+    if {$full} {
+      error "detailed route stopped: $message"
+    }
+    puts "eco_reroute: detailed route stopped ($message), routing every signal net again"
+    exec env ECO_ROUTE_FULL=1 openroad -exit -no_init -threads $::env(THREADS) \
+      -log $build/logs/$::env(ROUTE_TO)_full.log flow/stages/eco_reroute.tcl >@ stdout 2>@ stderr
+    exit 0
   }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
