@@ -9,7 +9,7 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("inputs", nargs="*")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE that the stage depends on")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
 
     lines = []
     for setting in sorted(args.setting):
