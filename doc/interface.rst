@@ -506,8 +506,9 @@ Register timing
 ~~~~~~~~~~~~~~~
 
 The core takes a request in the cycle after its synchroniser shows it and decodes it in the next cycle, W. A write
-is performed in W, and the register holds the new value from W + 1. A read samples the registers in W, without the
-events counted at the end of W, and samples a ``KEY`` word in W + 1. The acknowledge rises at the end of W + 3. Each
+is performed in W, and the register holds the new value from W + 1. A read samples the registers in W + 1, the
+cycle in which it also samples a ``KEY`` word, so a statistics read does not include the events counted at the end
+of W + 1. The acknowledge rises at the end of W + 3. Each
 register is sampled by the pipeline in a fixed cycle of the op, so a write applies to every descriptor whose sampling
 cycle is W + 1 or later:
 
@@ -839,7 +840,7 @@ Top
    * - ``SESSION`` write in the mirror decision cycle of a descriptor
      - That descriptor uses the old entry.
    * - statistics read while the counters move
-     - The read returns the value of its sampling cycle W, without the events counted at the end of W.
+     - The read returns the value of its sampling cycle W + 1, without the events counted at the end of W + 1.
    * - descriptor during the initialisation sweep, including reset cycle 0
      - Ignored. A ``mir_credit`` pulse in reset cycle 0 is counted.
    * - descriptor in reset cycle 130, the first with ``STATUS.ready`` 1
