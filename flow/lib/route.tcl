@@ -680,3 +680,22 @@ proc trunk_nets {port} {
   }
   return $nets
 }
+
+# DONT-TOUCH CELLS
+# The top's buffers at the cache's west pins are marked dont-touch so that setup repair keeps them. Some
+# commands stop or skip at such a cell: repair_design cannot buffer in front of one (RSZ-3006) and
+# global_connect leaves its supply pins on no net (ODB-0383). Those commands run with the marks lifted.
+proc with_dont_touch_lifted {body} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  set status [catch {uplevel 1 $body} message options]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  return -options $options $message
+}

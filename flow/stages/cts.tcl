@@ -18,7 +18,9 @@ resize_clock_gates $cts_gate_cell
 # after the tree (RSZ-0060), and a flow_cache run with 20% met every slew limit at sign-off.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -slew_margin $cts_enable_margin -cap_margin $cts_enable_margin
+with_dont_touch_lifted {
+  repair_design -slew_margin $cts_enable_margin -cap_margin $cts_enable_margin
+}
 read_constraints
 detailed_placement
 

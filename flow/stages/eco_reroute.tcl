@@ -59,11 +59,15 @@ if {$unrouted == 0} {
 }
 
 for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $reports/$::env(ROUTE_TO)_drc.rpt -droute_end_iter $route_iterations \
-      -verbose 1} message]} {
+  # The error itself says only DRT-1231; the pin stands in the router's own message line.
+  utl::teeStringBegin
+  set status [catch {detailed_route -output_drc $reports/$::env(ROUTE_TO)_drc.rpt -droute_end_iter $route_iterations \
+    -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$status} {
     break
   }
-  set nets [message_nets $message]
+  set nets [message_nets [join [concat [list $message] [lsearch -all -inline [split $output \n] *DRT-1231*]]]]
   if {$round == 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
     if {$full} {
       error "detailed route stopped: $message"

@@ -12,20 +12,9 @@ read_constraints
 filler_placement $filler_cells
 
 # SUPPLY PINS
-# global_connect passes over cells marked dont-touch (ODB-0383), such as the top's buffers at the cache's west
-# pins, and leaves their supply pins on no net. They are freed for it and marked again.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
+with_dont_touch_lifted {
+  global_connect
 }
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-puts "final: supply pins tied on [llength $held] dont-touch cells"
 check_placement -verbose
 
 # VIEWS

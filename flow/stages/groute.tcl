@@ -31,7 +31,9 @@ report_stage_timing groute_first
 # enables are freed for the electrical repair, as before the tree.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+with_dont_touch_lifted {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental
