@@ -874,7 +874,8 @@ replays stimulus and expectations that the model generates, and its runs are:
    * - run
      - covers
    * - ``workload``
-     - register reset values, sustained full-rate traffic with many promoted flows, a query under full load
+     - register reset values, sustained full-rate traffic with many promoted flows, a query and statistics reads
+       under full load
    * - ``counters``
      - back-to-back updates at distances 1 to 4, queries next to updates of one word, saturation
    * - ``mirror``

@@ -1393,6 +1393,11 @@ def build_workload(case):
     case.query_key(heavy[0])
     case.emit(OP_SNAPSHOT, slot=0)
     side = [side_write(hm.QUERY_CMD, 1), side_poll(hm.QUERY_STATUS, 0, 1, 30, value=0x4, mask=0x7)]
+    # Statistics reads while the counters move
+    side.append((OP_SYNC, dict(offset=1500)))
+    for _ in range(6):
+        for address in (hm.STAT_DESCRIPTORS, hm.STAT_MIRRORS):
+            side.append((OP_READ, dict(address=address, value=0, mask=0, error=0)))
     events = {300: [lambda model: model.write(hm.QUERY_CMD, 1)]}
     case.play(cycles, side=side, fork_at=300, deadline=2900, events=events)
     ops = [op for op in case.last_ops if op is not None]

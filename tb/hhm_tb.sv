@@ -34,6 +34,7 @@ module hhm_tb;
   localparam logic [1:0] STICKY = 2'd3;
 
   // REGISTERS
+  localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
   localparam logic [11:0] CREDITS = 12'h020;
   localparam logic [11:0] STAT_BASE = 12'h040;
@@ -41,6 +42,8 @@ module hhm_tb;
   localparam int MIRROR_LIMIT = 11;
   localparam int APB_WAIT_LIMIT = 40;
   localparam int ERROR_LIMIT = 40;
+  localparam int HISTORY = 4096;         // core cycles of statistics history
+  localparam int DECODE_EDGES = 4;       // two synchroniser stages, the take and the decode
 
   // PORTS
   logic clk = 1'b0;     // no edge at time 0 from an unknown start
@@ -115,6 +118,7 @@ module hhm_tb;
   int auto_level;
   bit apb_trace;
   bit mirror_trace;
+  bit statistics_trace;
   int stream_record;      // record the stream is playing, for side sequences
   int tally_timeouts;     // query polls that ended in a timeout
   int tally_dones;
@@ -154,6 +158,36 @@ module hhm_tb;
   // STATISTICS SNAPSHOTS
   logic [31:0] snapshot [0:7][0:5];
   int snapshot_mirrors [0:7];
+
+  // STATISTICS REFERENCE
+  bit event_descriptor [0:HISTORY-1];    // desc_valid at the edge that ends the cycle
+  bit event_mirror [0:HISTORY-1];
+  bit event_reset [0:HISTORY-1];         // the edge that starts the cycle resets the core
+  bit expected_enable [0:HISTORY-1];
+  logic [31:0] expected_descriptors [0:HISTORY-1];
+  logic [31:0] expected_mirrors [0:HISTORY-1];
+  longint unsigned settled_cycle;        // first cycle without expectations
+  bit enable_change;
+  longint unsigned enable_change_cycle;
+  bit enable_change_value;
+  realtime clock_edge_time;
+
+  // ACCESS AS THE CORE SEES IT
+  logic apb_sync_first;
+  logic apb_sync_second;
+  bit access_busy;
+  bit access_pickup_next;
+  bit access_open;
+  realtime access_pickup_time;
+  int access_edges;
+  bit access_decoded;
+  longint unsigned access_decode_cycle;
+  logic [11:0] access_address;
+  bit access_write;
+  logic [31:0] access_write_data;
+  bit access_ended;
+  bit access_error;
+  logic [31:0] access_read_data;
 
   // REPORTING
   function automatic void fail(string message);
@@ -204,6 +238,7 @@ module hhm_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clock_edge_time = $realtime;
   end
 
   // Model of the two-flop reset synchroniser, so that the credit account knows which edges reset the core.
@@ -228,6 +263,7 @@ module hhm_tb;
     if (judging) begin
       check_deadlines();
       check_mirror();
+      check_statistics();
     end
     drive_cycle();
   end
@@ -359,6 +395,149 @@ module hhm_tb;
     end
     stimulus_valid = 1'b0;
   endtask
+
+  // STATISTICS MONITOR
+  // The bench may not reach inside the design, so it checks the statistics at their APB reads. A read returns the
+  // count of its decode cycle, which the bench finds by counting core edges from the pick-up edge of the access.
+  task automatic check_statistics();
+    longint unsigned limit;
+    bit closing;
+    event_reset[cycle % HISTORY] = edge_in_reset;
+    event_mirror[cycle % HISTORY] = mir_valid === 1'b1;
+    event_descriptor[(cycle - 1) % HISTORY] = desc_valid === 1'b1;
+    if (settled_cycle == 0) begin
+      settled_cycle = cycle;
+    end
+
+    // Decode cycle
+    if (access_open && !access_decoded && clock_edge_time > access_pickup_time) begin
+      access_edges++;
+      if (access_edges == DECODE_EDGES) begin
+        access_decoded = 1'b1;
+        access_decode_cycle = cycle;
+      end
+    end
+
+    // A CTRL write holds the expectations at its decode cycle until its end shows whether it took effect.
+    closing = access_open && access_ended && (access_error || access_decoded);
+    if (closing && !access_error && access_write && access_address == CTRL) begin
+      enable_change = 1'b1;
+      enable_change_cycle = access_decode_cycle + 1;
+      enable_change_value = access_write_data[0];
+    end
+    limit = cycle;
+    if (access_open && !closing && access_write && access_address == CTRL && access_decoded &&
+        access_decode_cycle < limit) begin
+      limit = access_decode_cycle;
+    end
+    while (settled_cycle <= limit) begin
+      settle_statistics(settled_cycle);
+      settled_cycle++;
+    end
+
+    if (closing && !access_error && !access_write) begin
+      check_statistic_read();
+    end
+    if (closing) begin
+      access_open = 1'b0;
+    end
+  endtask
+
+  task automatic settle_statistics(longint unsigned settled);
+    int now;
+    int previous;
+    bit taken;
+    now = int'(settled % HISTORY);
+    previous = int'((settled - 1) % HISTORY);
+    expected_enable[now] = expected_enable[previous];
+    if (enable_change && enable_change_cycle == settled) begin
+      expected_enable[now] = enable_change_value;
+      enable_change = 1'b0;
+    end
+
+    // A descriptor counts in the register from its cycle 3, unless a resetting edge drops it before.
+    taken = event_descriptor[(settled - 3) % HISTORY] && expected_enable[(settled - 3) % HISTORY] &&
+            !event_reset[(settled - 2) % HISTORY] && !event_reset[previous];
+    if (event_reset[now]) begin
+      expected_enable[now] = 1'b0;
+      expected_descriptors[now] = 32'd0;
+      expected_mirrors[now] = 32'd0;
+    end else begin
+      expected_descriptors[now] = expected_descriptors[previous] + 32'(taken);
+      expected_mirrors[now] = expected_mirrors[previous] + 32'(event_mirror[previous]);
+    end
+  endtask
+
+  task automatic check_statistic_read();
+    int decoded;
+    decoded = int'(access_decode_cycle % HISTORY);
+    if (statistics_trace && (access_address == STAT_BASE || access_address == STAT_BASE + 12'h010)) begin
+      $display("statistics read %h data %0d in decode cycle %0d, the bench counts %0d descriptors and %0d mirrors",
+               access_address, access_read_data, access_decode_cycle, expected_descriptors[decoded],
+               expected_mirrors[decoded]);
+    end
+    if (access_address == STAT_BASE && access_read_data != expected_descriptors[decoded]) begin
+      fail($sformatf("STAT_DESCRIPTORS read %0d, the bench counts %0d in the decode cycle %0d", access_read_data,
+                     expected_descriptors[decoded], access_decode_cycle));
+    end
+    if (access_address == STAT_BASE + 12'h010 && access_read_data != expected_mirrors[decoded]) begin
+      fail($sformatf("STAT_MIRRORS read %0d, the bench counts %0d in the decode cycle %0d", access_read_data,
+                     expected_mirrors[decoded], access_decode_cycle));
+    end
+  endtask
+
+  // APB reset synchroniser
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_sync_first <= 1'b0;
+      apb_sync_second <= 1'b0;
+    end else begin
+      apb_sync_first <= 1'b1;
+      apb_sync_second <= apb_sync_first;
+    end
+  end
+
+  // Pick-up edge
+  always @(posedge pclk) begin
+    if (access_pickup_next) begin
+      access_pickup_next = 1'b0;
+      if (presetn) begin
+        access_open = 1'b1;
+        access_pickup_time = $realtime;
+        access_edges = 0;
+        access_decoded = 1'b0;
+        access_address = apb_paddr;
+        access_write = apb_pwrite;
+        access_write_data = apb_pwdata;
+        access_ended = 1'b0;
+      end else begin
+        access_busy = 1'b0;
+      end
+    end
+  end
+
+  // Access end
+  // The core performs an access abandoned by an APB reset once, so an abandoned write still counts.
+  always @(negedge pclk) begin
+    #4.0;
+    if (!presetn || !apb_sync_second) begin
+      if (access_busy && access_open) begin
+        access_ended = 1'b1;
+        access_error = !access_write;
+      end
+      access_busy = 1'b0;
+    end else if (access_busy) begin
+      if (apb_pready) begin
+        access_ended = 1'b1;
+        access_error = apb_pslverr;
+        access_read_data = apb_prdata;
+        access_busy = 1'b0;
+      end
+    end else if (apb_psel) begin
+      access_busy = 1'b1;
+      access_pickup_next = 1'b1;
+    end
+  end
 
   // APB MONITOR
   always @(negedge pclk) begin
@@ -914,9 +1093,24 @@ module hhm_tb;
     for (int i = 0; i < 16384; i++) begin
       program_memory[i] = '0;
     end
+    for (int i = 0; i < HISTORY; i++) begin
+      event_descriptor[i] = 1'b0;
+      event_mirror[i] = 1'b0;
+      event_reset[i] = 1'b0;
+      expected_enable[i] = 1'b0;
+      expected_descriptors[i] = 32'd0;
+      expected_mirrors[i] = 32'd0;
+    end
+    settled_cycle = 0;
+    enable_change = 1'b0;
+    clock_edge_time = 0.0;
+    access_busy = 1'b0;
+    access_pickup_next = 1'b0;
+    access_open = 1'b0;
 
     apb_trace = $test$plusargs("apb_trace");
     mirror_trace = $test$plusargs("mirror_trace");
+    statistics_trace = $test$plusargs("statistics_trace");
     test_name = "none";
     run_test();
   end
