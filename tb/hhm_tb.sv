@@ -43,7 +43,7 @@ module hhm_tb;
   localparam int APB_WAIT_LIMIT = 40;
   localparam int ERROR_LIMIT = 40;
   localparam int HISTORY = 4096;         // core cycles of statistics history
-  localparam int DECODE_EDGES = 4;       // two synchroniser stages, the take and the decode
+  localparam int DECODE_EDGES = 3;       // two synchroniser stages, then the take
 
   // PORTS
   logic clk = 1'b0;     // no edge at time 0 from an unknown start
@@ -398,7 +398,9 @@ module hhm_tb;
 
   // STATISTICS MONITOR
   // The bench may not reach inside the design, so it checks the statistics at their APB reads. A read returns the
-  // count of its decode cycle, which the bench finds by counting core edges from the pick-up edge of the access.
+  // count of the cycle after its decode cycle W, and the bench finds W by counting core edges from the pick-up edge:
+  // the synchroniser shows the request from the second edge, the core takes it in the cycle that starts there, and
+  // W starts at the third.
   task automatic check_statistics();
     longint unsigned limit;
     bit closing;
@@ -469,20 +471,22 @@ module hhm_tb;
   endtask
 
   task automatic check_statistic_read();
-    int decoded;
-    decoded = int'(access_decode_cycle % HISTORY);
+    longint unsigned sample_cycle;
+    int sampled;
+    sample_cycle = access_decode_cycle + 1;
+    sampled = int'(sample_cycle % HISTORY);
     if (statistics_trace && (access_address == STAT_BASE || access_address == STAT_BASE + 12'h010)) begin
-      $display("statistics read %h data %0d in decode cycle %0d, the bench counts %0d descriptors and %0d mirrors",
-               access_address, access_read_data, access_decode_cycle, expected_descriptors[decoded],
-               expected_mirrors[decoded]);
+      $display("statistics read %h data %0d sampled in cycle %0d, the bench counts %0d descriptors and %0d mirrors",
+               access_address, access_read_data, sample_cycle, expected_descriptors[sampled],
+               expected_mirrors[sampled]);
     end
-    if (access_address == STAT_BASE && access_read_data != expected_descriptors[decoded]) begin
-      fail($sformatf("STAT_DESCRIPTORS read %0d, the bench counts %0d in the decode cycle %0d", access_read_data,
-                     expected_descriptors[decoded], access_decode_cycle));
+    if (access_address == STAT_BASE && access_read_data != expected_descriptors[sampled]) begin
+      fail($sformatf("STAT_DESCRIPTORS read %0d, the bench counts %0d in its sampling cycle %0d", access_read_data,
+                     expected_descriptors[sampled], sample_cycle));
     end
-    if (access_address == STAT_BASE + 12'h010 && access_read_data != expected_mirrors[decoded]) begin
-      fail($sformatf("STAT_MIRRORS read %0d, the bench counts %0d in the decode cycle %0d", access_read_data,
-                     expected_mirrors[decoded], access_decode_cycle));
+    if (access_address == STAT_BASE + 12'h010 && access_read_data != expected_mirrors[sampled]) begin
+      fail($sformatf("STAT_MIRRORS read %0d, the bench counts %0d in its sampling cycle %0d", access_read_data,
+                     expected_mirrors[sampled], sample_cycle));
     end
   endtask
 
