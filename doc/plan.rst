@@ -875,7 +875,8 @@ replays stimulus and expectations that the model generates, and its runs are:
      - covers
    * - ``workload``
      - register reset values, sustained full-rate traffic with many promoted flows, a query and statistics reads
-       under full load
+       under full load, and ``CTRL.enable`` turned off and on again under full load with statistics reads around
+       the writes
    * - ``counters``
      - back-to-back updates at distances 1 to 4, queries next to updates of one word, saturation
    * - ``mirror``

@@ -1421,6 +1421,28 @@ def build_workload(case):
         case.query(flow)
     case.check_stats()
 
+    # The model cannot place an APB write in a core cycle, so it keeps CTRL.enable at 1 through this phase and the
+    # statistics reads carry no value; the bench judges them against its own count of the taken descriptors. With
+    # THRESHOLD at its maximum nothing is promoted, so no mirror depends on which descriptors the writes let in.
+    case.phase("enable under traffic")
+    case.write(hm.THRESHOLD, COUNT_MAX)
+    fresh = [case.flow(case.random_key()) for _ in range(400)]
+    span = 3200
+    cycles = [Cycle(fresh[case.rng.randrange(len(fresh))], case.rng.randrange(64, 513), case.rng.getrandbits(8))
+              for _ in range(span)]
+    cycles += [Cycle() for _ in range(16)]
+    side = [(OP_SYNC, dict(offset=100))]
+    for _ in range(3):
+        side.append((OP_READ, dict(address=hm.STAT_DESCRIPTORS, value=0, mask=0, error=0)))
+        side.append(side_write(hm.CTRL, 0))
+        side.append((OP_READ, dict(address=hm.STAT_DESCRIPTORS, value=0, mask=0, error=0)))
+        side.append((OP_READ, dict(address=hm.CTRL, value=0, mask=1, error=0)))
+        side.append((OP_READ, dict(address=hm.STAT_DESCRIPTORS, value=0, mask=0, error=0)))
+        side.append(side_write(hm.CTRL, 1))
+        side.append((OP_READ, dict(address=hm.STAT_DESCRIPTORS, value=0, mask=0, error=0)))
+    case.play(cycles, side=side, fork_at=100, deadline=span)
+    case.read(hm.CTRL)
+
 
 # RUN: REGISTERS
 def session_pattern(session):
