@@ -505,7 +505,8 @@ Field notes:
 Register timing
 ~~~~~~~~~~~~~~~
 
-The core takes a request in the cycle after its synchroniser shows it and decodes it in the next cycle, W. A write
+The core takes a request in the cycle after its synchroniser shows it and decodes it in the next cycle, W, which
+starts at the third core clock edge after the ``pclk`` edge that picks the access up. A write
 is performed in W, and the register holds the new value from W + 1. A read samples the registers in W + 1, the
 cycle in which it also samples a ``KEY`` word, so a statistics read does not include the events counted at the end
 of W + 1. The acknowledge rises at the end of W + 3. Each
