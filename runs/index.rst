@@ -297,3 +297,5 @@ Records:
 * ``2026-12-23-top-signoff-reading.rst``: the top's route of ``ecbe3b4`` finished with the flow of ``d2d2f00`` and
   signed off whole, the supply pins of dont-touch cells, the IR row tried again, the V1.S.2 marker read, and the flat
   clock tree and timing on it
+* ``2026-12-24-statistics-timing.rst``: the top bench's check of the statistics count cycles, the register read
+  timing that the specification had one cycle early, the new workload phase, and its runs on bad inputs
