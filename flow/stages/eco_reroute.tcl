@@ -42,6 +42,14 @@ if {$full} {
   }
 }
 
+proc route_every_net {reason} {
+  global build
+  puts "eco_reroute: $reason, routing every signal net again"
+  exec env ECO_ROUTE_FULL=1 openroad -exit -no_init -threads $::env(THREADS) \
+    -log $build/logs/$::env(ROUTE_TO)_full.log flow/stages/eco_reroute.tcl >@ stdout 2>@ stderr
+  exit 0
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
@@ -72,10 +80,7 @@ for {set round 1} {1} {incr round} {
     if {$full} {
       error "detailed route stopped: $message"
     }
-    puts "eco_reroute: detailed route stopped ($message), routing every signal net again"
-    exec env ECO_ROUTE_FULL=1 openroad -exit -no_init -threads $::env(THREADS) \
-      -log $build/logs/$::env(ROUTE_TO)_full.log flow/stages/eco_reroute.tcl >@ stdout 2>@ stderr
-    exit 0
+    route_every_net "detailed route stopped ($message)"
   }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -86,6 +91,9 @@ for {set round 1} {1} {incr round} {
 }
 
 set violations [report_route_violations $reports/$::env(ROUTE_TO)_drc.rpt $reports/$::env(ROUTE_TO)_violations.txt]
+if {!$full && ($violations > 0 || ![design_is_routed])} {
+  route_every_net "$violations violations left"
+}
 check_antennas -report_file $reports/$::env(ROUTE_TO)_antennas.txt
 if {$violations > 0 || ![design_is_routed]} {
   save_stage $::env(ROUTE_TO)_failed
