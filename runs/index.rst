@@ -299,3 +299,5 @@ Records:
   clock tree and timing on it
 * ``2026-12-24-statistics-timing.rst``: the top bench's check of the statistics count cycles, the register read
   timing that the specification had one cycle early, the new workload phase, and its runs on bad inputs
+* ``2026-12-24-top-grid-ir.rst``: the top's own cells' drop read again, grid trials on one placement, the grid that
+  the flow now builds, and what it costs in routing tracks
