@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/route.tcl
 
 read_views
 # The final stage starts from detailed route, or from the ECO stage where the level has one.
