@@ -137,9 +137,10 @@ Of the layers that the grid thickens, the top routes signals on M5 and M6 in its
 block M1 to M6) and on M7 everywhere. M7 carried 5.1% of its capacity in the global route of the grid as built, M5
 17.6% and M6 18.6%. The flow's grid doubles the M5 straps in the channels and the M7 straps everywhere, and leaves
 M6 as it was. M8 and M9 carry no signal. Two scratch global routes with M5 at 1.08 um over the whole core (M7 at
-10.8 um and at 5.4 um) lost 13% of the M3 and 18% of the M5 capacity to the grid and its via stacks, and still ran
-extra iterations against overflow after 50 rounds, where the grid as built needed 32; that density was therefore
-not taken.
+10.8 um and at 5.4 um) lost 13% of the M3 and 18% of the M5 capacity to the grid and its via stacks, where the grid as built needed
+32 rounds against overflow and ended with none. With M7 at 10.8 um the global route stopped after 100 rounds with
+an overflow of 58 (35 on M6, 20 on M4, 3 on M2, GRT-0116); with M7 at 5.4 um it was still running after two hours
+and was stopped. That density was therefore not taken.
 
 Not done
 --------
