@@ -103,9 +103,9 @@ foreach flop $decision_flops offset {-2 -1 0 1 2} {
 # M6 supply pins, and M8 and M9 carry the supply from the M9 straps, where the chip grid joins the block.
 # Cuts between M6 and M7 and between M8 and M9 get a wider pitch, because pdngen's default arrays break the
 # via spacing rules there.
-# The top's own cells drop most where the rails' single via stacks to M5 feed dense logic: the query read
-# logic in the south-west corner and the south-east logic. The first M5 straps stand at the core's west edge,
-# and a second set halves their pitch along the west channel.
+# M7 stands at 5.4 um and M8 and M9 at 10.8 um, which take the partitions' share down to a fifth. Denser M5
+# straps would serve the top's own cells, but their via stacks to the rails block M4 in the channels, and the op
+# bus then went round the blocks on M2.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -114,8 +114,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.12
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.2 -number_of_straps 8
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
