@@ -4,8 +4,8 @@ Top grid: the own cells' drop and the partitions' feed
 The top IR check (``make check-top-ir``) failed on the final database of ``d2d2f00`` with 3.86% on VDD and 3.26% on
 VSS for the top's share (at most 2%). The run record "Top IR drop: where the partitions' current enters" found that
 the top's own cells carry most of it, in the south-west corner, and that denser M5 straps helped but cost routing
-tracks. This record reads the drop again, tries the grid on one placement, and gives the grid that the flow now
-builds (``6154482``).
+tracks. This record reads the drop again, tries the grid on one placement, takes a denser grid into a top build
+(``6154482``), and takes its M5 back when that build's global route misses setup by 265 ps (``7ddb9cf``).
 
 Setup
 -----
@@ -117,7 +117,7 @@ Trials
      - 10.8
      - 1.83%
      - 1.32%
-   * - 2.16 um, 0.12 um, a second set along the west channel (the flow's grid)
+   * - 2.16 um, 0.12 um, a second set along the west channel (taken into the top build)
      - 4.32
      - 5.4
      - 10.8
@@ -135,17 +135,70 @@ Routing cost
 
 Of the layers that the grid thickens, the top routes signals on M5 and M6 in its channels only (the partitions
 block M1 to M6) and on M7 everywhere. M7 carried 5.1% of its capacity in the global route of the grid as built, M5
-17.6% and M6 18.6%. The flow's grid doubles the M5 straps in the channels and the M7 straps everywhere, and leaves
-M6 as it was. M8 and M9 carry no signal. Two scratch global routes with M5 at 1.08 um over the whole core (M7 at
-10.8 um and at 5.4 um) lost 13% of the M3 and 18% of the M5 capacity to the grid and its via stacks, where the grid as built needed
-32 rounds against overflow and ended with none. With M7 at 10.8 um the global route stopped after 100 rounds with
+17.6% and M6 18.6%. The grid of ``6154482`` doubled the M5 straps in the channels and the M7 straps everywhere, and
+left M6 as it was. M8 and M9 carry no signal. Two scratch global routes with M5 at 1.08 um over the whole core (M7 at
+10.8 um and at 5.4 um) lost 13% of the M3 and 18% of the M5 capacity to the grid and its via stacks, where the grid as built
+needed 32 rounds against overflow and ended with none. With M7 at 10.8 um the global route stopped after 100 rounds with
 an overflow of 58 (35 on M6, 20 on M4, 3 on M2, GRT-0116); with M7 at 5.4 um it was still running after two hours
 and was stopped. That density was therefore not taken.
+
+The top build
+-------------
+
+The top was rebuilt on the grid of the last trial row (``6154482``) with the partitions of the run record
+"Partitions rebuilt on an empty build folder". Its placement and clock tree were those of the earlier build (setup
++8.2 ps at SS after the tree, as before). Its global route ended with no overflow after 38 rounds against overflow
+(32 before), but the capacity of M4 fell by 29%, and after repair setup stood at -264.9 ps at SS and -5.2 ps at FF,
+where the same stage of ``18307d4`` read -1.8 ps. The worst path runs from ``op_query_reg`` at the middle channel's
+mouth to ``u_row3``:
+
+.. code-block:: text
+
+   wire18164/Y (BUFx16f_ASAP7_75t_SL)   112.1   678.7   net18163: 120 um of M2, (52, 216) to (169, 204)
+   wire17936/Y (BUFx16f_ASAP7_75t_SL)   189.7  1083.5   net17935: 98 um of M5 and 74 um of M4, (276, 214) to (301, 115)
+   u_row3/op_query (sketch_row)                1405.5   slack -264.9
+
+The bit leaves the mouth northwards and runs along the north channel on M2 before it comes down the east gap. Each
+M2-M5 via stack puts pads on M3 and M4 at every rail, and with twice the M5 straps (four times along the west
+channel) the channels' M4 is cut into short pieces, so long horizontal routes fell to M2. The flow therefore takes
+M5 back to 4.32 um and keeps M7 at 5.4 um and M8 and M9 at 10.8 um, whose vias meet only power straps (``7ddb9cf``).
+
+The same check on that build's global-route database, with the grid rebuilt in each case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD top's share
+     - VSS
+     - worst node
+   * - the build's grid (M5 at 2.16 um, a second set along the west channel, M7 5.4, M8 and M9 10.8)
+     - 1.60%
+     - 1.38%
+     - south-west corner and south-east logic
+   * - M5 at 4.32 um from 1.08 um, M7 5.4, M8 and M9 10.8 (the flow's grid now)
+     - 4.37%
+     - 3.46%
+     - south-west corner (5.05, 2.43)
+   * - M5 at 4.32 um from 1.08 um, M8 and M9 10.8
+     - 4.85%
+     - 3.71%
+     - south-west corner
+   * - M5 at 4.32 um from 0.12 um with straps between them along the west channel and in the south-east logic,
+       M7 5.4, M8 and M9 10.8
+     - 2.44%
+     - 1.96%
+     - south-west corner (3.86, 2.43)
+
+So the partitions' share is settled by the upper layers (0.20% on VDD), and what is left is the top's own cells,
+above all the query read logic in the south-west corner. Denser M5 there works only where its via stacks leave the
+channels' M4 to the op bus, so the next attempt is local to that corner: spread the query read logic, which has no
+reason to sit at the die's corner (the APB pins are at x 350 to 361 on the south edge), or thicken the grid only
+under it.
 
 Not done
 --------
 
-* The flow's grid has not been through a global route of its own in a scratch run; the top's next build is its
-  test.
+* The top's own share still fails the check (4.37% on VDD, 3.46% on VSS on the flow's grid now).
 * The figures rest on one placement and on the solver's default activity for the top's cells, not on sign-off's
   workload power.

@@ -299,5 +299,7 @@ Records:
   clock tree and timing on it
 * ``2026-12-24-statistics-timing.rst``: the top bench's check of the statistics count cycles, the register read
   timing that the specification had one cycle early, the new workload phase, and its runs on bad inputs
-* ``2026-12-24-top-grid-ir.rst``: the top's own cells' drop read again, grid trials on one placement, the grid that
-  the flow now builds, and what it costs in routing tracks
+* ``2026-12-24-top-grid-ir.rst``: the top's own cells' drop read again, grid trials on one placement, a denser M5
+  grid that cut the drop and broke the op bus's routes, and the grid that the flow builds now
+* ``2026-12-24-partition-rebuild.rst``: both partitions rebuilt on an empty build folder and signed off again, the
+  ECO route's three failures and their handling, and the clock spread inside each partition
