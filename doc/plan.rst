@@ -655,10 +655,9 @@ Power
 
 Each partition carries a grid of M1 and M2 rails under M5 straps at a 2.16 um pitch and M6 straps at 4.32 um, with the M6 straps as
 its supply pins. Every SRAM gets dedicated M5 straps, placed from its edges, which join its M4 supply bars to the M6
-straps. The top adds rails and M5 and M6 straps for its cells, M7 straps at a 5.4 um pitch across the whole die
-that take the partitions' M6 pins, and M8 and M9 straps at a 10.8 um pitch. Its M5 and M6 straps stand 4.32 um
-apart, because the via stacks from the rails to denser M5 straps block M4 in the channels. The chip grid joins the
-block at the top's M9
+straps. The top adds rails and M5 and M6 straps at 4.32 um for its cells, M7 straps at a 10.8 um pitch across the
+whole die that take the partitions' M6 pins, and M8 and M9 straps at a 10.8 um pitch. M7 is the top's only signal
+layer over the partitions, so its straps stay sparse. The chip grid joins the block at the top's M9
 straps, which are the feed points for analysis. Top signals route up to M7 and leave M8 and M9 to power.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add:

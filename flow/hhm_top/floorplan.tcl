@@ -103,9 +103,9 @@ foreach flop $decision_flops offset {-2 -1 0 1 2} {
 # M6 supply pins, and M8 and M9 carry the supply from the M9 straps, where the chip grid joins the block.
 # Cuts between M6 and M7 and between M8 and M9 get a wider pitch, because pdngen's default arrays break the
 # via spacing rules there.
-# M7 stands at 5.4 um and M8 and M9 at 10.8 um, which take the partitions' share down to a fifth. Denser M5
-# straps would serve the top's own cells, but their via stacks to the rails block M4 in the channels, and the op
-# bus then went round the blocks on M2.
+# M8 and M9 stand at 10.8 um, which takes the partitions' share to a quarter; they carry no signal. M7 stays at
+# 10.8 um: it is the top's only layer over the partitions, and at 5.4 um the buses went round the partitions in the
+# channels and missed setup by 181 ps.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -116,7 +116,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}

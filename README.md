@@ -12,17 +12,17 @@ The block has three levels: four hardened `sketch_row` partitions (16 two-port 1
 
 ![Placed top level](runs/hhm_top_place.png)
 
-The design is **not signed off**. Both partitions are: `sketch_row` and `flow_cache` each end SIGNOFF PASS (28
-passed) in a whole `signoff run` with `--record`, rebuilt from synthesis at their frozen outlines with the flow of
-`d86f381` (run record "Partitions signed off"). The top is not. Its route on the spacing-only clock trunk, finished
-with the flow of `d2d2f00`, ends SIGNOFF FAIL in a whole sign-off run (run record "Top sign-off on the spacing-only
-trunk route"): its clocks and levels checks now pass, and it misses on a setup path of the descriptor counter
-(-5.0 ps at SS), one slew, the grid (supply pins of dont-touch buffers, fixed since in the final stage), one DRC
-marker and IR. The descriptor event is now registered before its counter (RTL change after freeze), and the
-decision enables stand beside the middle channel's mouth. That build's detailed route ends with no marker, and on
-its extracted parasitics setup meets at SS (+3.8 ps) with hold -0.8 ps at FF and 14 slews over the limit (run
-record "Top: descriptor event register and the decision enables"); its ECO stage, which repairs those, and its
-sign-off have not finished. Each miss stands under "Open items" and in `signoff/pending`.
+The design is **not signed off**. Both partitions are: `sketch_row` and `flow_cache` each end SIGNOFF PASS (29
+passed) in a whole `signoff run`, rebuilt from an empty build folder (run record "Partitions rebuilt on an empty
+build folder"), with every figure equal to their recorded runs of `d86f381`. The top is not. Its last whole sign-off
+(route of `ecbe3b4`, flow of `d2d2f00`, run record "Top sign-off on the spacing-only trunk route") ends SIGNOFF FAIL
+on a setup path of the descriptor counter (-5.0 ps at SS, registered since), one slew, the grid (fixed since), one
+DRC marker and IR. The next build of the top (`18307d4`) routed with no marker and met setup at SS on extracted
+parasitics, but its ECO stage and sign-off did not finish. In this run the top was rebuilt through global route
+twice on grids meant for its IR drop, and both missed setup at SS by 181 to 265 ps on long wires round the
+partitions (run record "Top grid: the own cells' drop and the partitions' feed"); there is no routed top of the
+current flow. The ECO row ends SIGNOFF OPEN (29 passed, equivalence open on the key hash). Each miss stands under
+"Open items" and in `signoff/pending`.
 
 ## Targets and measured results
 
