@@ -5,7 +5,7 @@ The top IR check (``make check-top-ir``) failed on the final database of ``d2d2f
 VSS for the top's share (at most 2%). The run record "Top IR drop: where the partitions' current enters" found that
 the top's own cells carry most of it, in the south-west corner, and that denser M5 straps helped but cost routing
 tracks. This record reads the drop again, tries the grid on one placement, takes a denser grid into a top build
-(``6154482``), and takes its M5 back when that build's global route misses setup by 265 ps (``7ddb9cf``).
+(``6154482``), and follows its global route's setup miss of 265 ps to the M7 straps (``4e40782``).
 
 Setup
 -----
@@ -142,15 +142,14 @@ needed 32 rounds against overflow and ended with none. With M7 at 10.8 um the gl
 an overflow of 58 (35 on M6, 20 on M4, 3 on M2, GRT-0116); with M7 at 5.4 um it was still running after two hours
 and was stopped. That density was therefore not taken.
 
-The top build
--------------
+The top builds
+--------------
 
 The top was rebuilt on the grid of the last trial row (``6154482``) with the partitions of the run record
 "Partitions rebuilt on an empty build folder". Its placement and clock tree were those of the earlier build (setup
 +8.2 ps at SS after the tree, as before). Its global route ended with no overflow after 38 rounds against overflow
-(32 before), but the capacity of M4 fell by 29%, and after repair setup stood at -264.9 ps at SS and -5.2 ps at FF,
-where the same stage of ``18307d4`` read -1.8 ps. The worst path runs from ``op_query_reg`` at the middle channel's
-mouth to ``u_row3``:
+(32 before), but after repair setup stood at -264.9 ps at SS and -5.2 ps at FF, where the same stage of ``18307d4``
+read -1.8 ps. The worst path runs from ``op_query_reg`` at the middle channel's mouth to ``u_row3``:
 
 .. code-block:: text
 
@@ -158,47 +157,62 @@ mouth to ``u_row3``:
    wire17936/Y (BUFx16f_ASAP7_75t_SL)   189.7  1083.5   net17935: 98 um of M5 and 74 um of M4, (276, 214) to (301, 115)
    u_row3/op_query (sketch_row)                1405.5   slack -264.9
 
-The bit leaves the mouth northwards and runs along the north channel on M2 before it comes down the east gap. Each
-M2-M5 via stack puts pads on M3 and M4 at every rail, and with twice the M5 straps (four times along the west
-channel) the channels' M4 is cut into short pieces, so long horizontal routes fell to M2. The flow therefore takes
-M5 back to 4.32 um and keeps M7 at 5.4 um and M8 and M9 at 10.8 um, whose vias meet only power straps (``7ddb9cf``).
-
-The same check on that build's global-route database, with the grid rebuilt in each case:
+The bit leaves the mouth northwards and runs along the north channel on M2 before it comes down the east gap. We
+first took the M5 straps back to 4.32 um (``7ddb9cf``), on the reading that their via stacks cut M4 in the channels.
+That build's global route still missed by 181.0 ps at SS, now on the configuration bus (``u_descriptor_input``'s
+write data to ``u_row0/cfg_wdata[3]``), again through 66 to 130 um of M2 and M3 per net in the channels, and the M4
+capacity of the two builds differed by 3% only. So the M5 reading was wrong. Three global routes of the same
+placement then differed only in the grid's upper straps:
 
 .. list-table::
    :header-rows: 1
 
-   * - grid
-     - VDD top's share
-     - VSS
-     - worst node
-   * - the build's grid (M5 at 2.16 um, a second set along the west channel, M7 5.4, M8 and M9 10.8)
-     - 1.60%
-     - 1.38%
-     - south-west corner and south-east logic
-   * - M5 at 4.32 um from 1.08 um, M7 5.4, M8 and M9 10.8 (the flow's grid now)
-     - 4.37%
-     - 3.46%
-     - south-west corner (5.05, 2.43)
-   * - M5 at 4.32 um from 1.08 um, M8 and M9 10.8
-     - 4.85%
-     - 3.71%
-     - south-west corner
-   * - M5 at 4.32 um from 0.12 um with straps between them along the west channel and in the south-east logic,
-       M7 5.4, M8 and M9 10.8
-     - 2.44%
-     - 1.96%
-     - south-west corner (3.86, 2.43)
+   * - M7
+     - M8
+     - M9
+     - first global route, SS
+     - after repair, SS
+   * - 10.8 um
+     - 21.6 um
+     - 21.6 um
+     - -625.5 ps
+     - -1.8 ps (as ``18307d4``)
+   * - 10.8 um
+     - 10.8 um
+     - 10.8 um
+     - -625.5 ps
+     - -1.8 ps
+   * - 5.4 um
+     - 21.6 um
+     - 10.8 um
+     - -1481.3 ps
+     - stopped (the 5.4/10.8/10.8 build read -1481.3 ps and then -181.0 ps)
 
-So the partitions' share is settled by the upper layers (0.20% on VDD), and what is left is the top's own cells,
-above all the query read logic in the south-west corner. Denser M5 there works only where its via stacks leave the
-channels' M4 to the op bus, so the next attempt is local to that corner: spread the query read logic, which has no
-reason to sit at the die's corner (the APB pins are at x 350 to 361 on the south edge), or thicken the grid only
-under it.
+The cause is the M7 pitch. M7 is the top's only signal layer over the partitions, which block M1 to M6, and each
+M7 strap pair with its spacing takes 1.6 um of every pitch, 30% of the layer at 5.4 um against 15% at 10.8 um, and
+with that the global router sends the buses that cross the rows round the partitions in the channels, on the lower,
+resistive layers. The flow now
+keeps M5, M6 and M7 as they were and builds M8 and M9 at 10.8 um, which carry no signal (``4e40782``).
+
+``make check-top-ir`` on that grid's global-route database (the second row):
+
+.. code-block:: text
+
+   VDD spread 0.435% at ir_proxy_393 (307.808, 156.264), own 4.214% at _20306_ (5.049, 2.430)
+   FAIL  VDD  top 4.345% <=2%  sketch_row 0.431%  sum 4.776% <=3%  at _20306_ (5.049, 2.430)
+   VSS spread 0.377% at ir_proxy_350 (306.720, 151.560), own 3.233% at _20306_ (5.049, 2.700)
+   FAIL  VSS  top 3.318% <=2%  sketch_row 0.431%  sum 3.749% <=3%  at _20306_ (5.049, 2.700)
+
+So the partitions' share is settled by M8 and M9 (0.43% on VDD against 1.73%), and what is left is the top's own
+cells, above all the query read logic in the south-west corner. A denser M5 serves it (trials above), but only
+where the channels keep their tracks. A partial placement blockage over the corner during global placement (scratch
+run, the blockage removed before legalisation) left the query read logic in place and moved the worst own node to
+the south-east corner at a similar drop. The next attempt stays local to the corner: move or spread the query read
+logic, whose APB pins lie at x 350 to 361 on the south edge, or thicken the grid under it alone.
 
 Not done
 --------
 
-* The top's own share still fails the check (4.37% on VDD, 3.46% on VSS on the flow's grid now).
+* The top's own share still fails the check (4.35% on VDD, 3.32% on VSS on the flow's grid, global route).
 * The figures rest on one placement and on the solver's default activity for the top's cells, not on sign-off's
   workload power.
