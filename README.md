@@ -18,10 +18,10 @@ build folder"), with every figure equal to their recorded runs of `d86f381`. The
 (route of `ecbe3b4`, flow of `d2d2f00`, run record "Top sign-off on the spacing-only trunk route") ends SIGNOFF FAIL
 on a setup path of the descriptor counter (-5.0 ps at SS, registered since), one slew, the grid (fixed since), one
 DRC marker and IR. The next build of the top (`18307d4`) routed with no marker and met setup at SS on extracted
-parasitics, but its ECO stage and sign-off did not finish. In this run the top was rebuilt through global route
-twice on grids meant for its IR drop, and both missed setup at SS by 181 to 265 ps on long wires round the
-partitions (run record "Top grid: the own cells' drop and the partitions' feed"); there is no routed top of the
-current flow. The ECO row ends SIGNOFF OPEN (29 passed, equivalence open on the key hash). Each miss stands under
+parasitics, but its ECO stage and sign-off did not finish. In this run the top was rebuilt through global route on three grids meant for its IR drop. Denser M7 straps sent
+the buses round the partitions and missed setup at SS by 181 to 265 ps; the grid of the flow now (M8 and M9 at
+10.8 um) ends its global route at -1.8 ps as before (run record "Top grid: the own cells' drop and the partitions'
+feed"). There is no routed top of the current flow yet. The ECO row ends SIGNOFF OPEN (29 passed, equivalence open on the key hash). Each miss stands under
 "Open items" and in `signoff/pending`.
 
 ## Targets and measured results
@@ -39,7 +39,7 @@ estimates.
 | placed setup WNS at SS, sketch_row | no worse than -47 ps (5% of the period) | +17.9 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, flow_cache | no worse than -47 ps | +59.7 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, hhm_top | no worse than -47 ps | -1.0 ps with scan, on the routed row's views | runs/2026-12-21-top-placement.rst, `b08ea90` |
-| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +14.9 / +9.3 ps, flow_cache +7.4 / +10.6 ps (flow `d86f381`); hhm_top -5.0 / +11.4 ps (`d2d2f00`, descriptor counter, since registered) (setup / hold) | run records "Partitions signed off", "Top sign-off on the spacing-only trunk route" |
+| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +14.9 / +9.3 ps, flow_cache +7.4 / +10.6 ps (flow `d86f381`, and the same in the rebuild of `46180f2`); hhm_top -5.0 / +11.4 ps (`d2d2f00`, descriptor counter, since registered) (setup / hold) | run records "Partitions signed off", "Top sign-off on the spacing-only trunk route" |
 | flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup -5.0 ps at SS (the descriptor counter), hold +9.3 ps at FF; every other item passes (`d2d2f00`) | run record "Top sign-off on the spacing-only trunk route" |
 | synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 21,460 first, 22,183 now (registered key switch) | run record "Partitions signed off" |
 | synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,846 at STASH_DEPTH 17 | run record "Partitions signed off" |
@@ -51,7 +51,7 @@ estimates.
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 99.0% of branches over the 46 runs of every bench, the ECO's included (`f4bd976`) | `checks/coverage`, run record "Top: descriptor event register and the decision enables" |
 | routing | no overflow, no router violation | 0 and 0 at every level | run record "Top closure and second partition pass", `d5808fb` |
 | DRC | none | row 0, cache 0 (`d86f381`); top 1 (V1.S.2 at a clock gate's pin, open, `d2d2f00`) | `runs/signoff.csv`, run record "Top sign-off on the spacing-only trunk route" |
-| IR drop | 1% in each partition, 2% at the top | row 0.42%, cache 0.33% (`d86f381`); top 10.55% in sign-off 1.6d (open, `d2d2f00`), of which sign-off's point model of the partitions is most; `make check-top-ir` 3.86% on VDD, 3.26% on VSS on the final database (`d2d2f00`; partitions 1.73% and 1.63%, top's own cells 3.41% and 3.02%) | run records "Partitions signed off", "Top IR drop: where the partitions' current enters", "Top sign-off on the spacing-only trunk route" |
+| IR drop | 1% in each partition, 2% at the top | row 0.42%, cache 0.33% (`d86f381`); top 10.55% in sign-off 1.6d (open, `d2d2f00`), of which sign-off's point model of the partitions is most; `make check-top-ir` on the current grid's global route (`4e40782`): top 4.35% on VDD and 3.32% on VSS, of which the partitions 0.43%, open | run record "Top grid: the own cells' drop and the partitions' feed" |
 | clock insertion and skew | 590 ps, 100 ps, flat through both levels | 450.9 ps and 125.6 ps at SS, 283.4 ps and 78.1 ps at FF (`d2d2f00`; skew at SS open) | run records "Clock structure", "Top sign-off on the spacing-only trunk route" |
 
 ## Using the repository
@@ -122,7 +122,8 @@ netlist, under a ceiling.
 ## Open items
 
 Each stands in `signoff/pending` with its figure, and the run records give the causes. The partitions' figures are
-from the sign-off runs of the flow of `d86f381`, the top's from its sign-off run on the flow of `d2d2f00`.
+from the sign-off runs of the flow of `d86f381`, which their rebuild with the flow of `46180f2` repeated exactly, the
+top's from its sign-off run on the flow of `d2d2f00`.
 
 * `sketch_row` starting utilization: 53.14% at floorplan against 52% +-0.5. The locked die-area goal holds the outline,
   and the RTL change after freeze added 1,233 cells, so both can't hold.
@@ -130,29 +131,30 @@ from the sign-off runs of the flow of `d86f381`, the top's from its sign-off run
   `d2d2f00`, ends SIGNOFF FAIL (run record "Top sign-off on the spacing-only trunk route"). Its setup miss (-5.0 ps
   at SS) is the descriptor counter, whose event is registered since `8f7be2a`; with the decision enables beside the
   middle channel's mouth (`18307d4`) the next build's global route ends without overflow at -1.8 ps at SS, and its
-  detailed route with no marker in 2 h 49 min, at +3.8 ps of setup at SS and -0.8 ps of hold at FF on extracted
-  parasitics, with 14 slews over 320 ps. Its ECO stage (289 cells, 565 nets to route again; the reroute's first pass
-  and first iteration walk every tile, about two hours) and its sign-off have not finished.
+  detailed route with no marker, at +3.8 ps of setup at SS and -0.8 ps of hold at FF on extracted parasitics, with
+  14 slews over 320 ps. The current flow (grid of `4e40782`) reaches the same global route; its detailed route, ECO
+  stage and sign-off have not run to the end.
 * `hhm_top` grid: the 291 buffers at the cache's west pins had their supply pins on no net, because
   `global_connect` skips dont-touch cells. The final stage ties them since `42ed213` (grid then passes).
 * `hhm_top` electrical: slew 331.8 ps at SS on one wire buffer's 145 um net in the middle channel, which the ECO
   repair left as it was. Extraction reads up to 68% more slew than the global-route parasitics on the west logic's
   long nets, so the top needs its ECO repair; the gap has not been traced.
-* `hhm_top` ir: a `tool:` row, tried again with sign-off 1.6d (10.55% on VDD, 10.22% on VSS, both at `u_row3`'s
-  centre node, `d2d2f00`). Sign-off's analysis puts each partition's whole power at one node at its centre; the
-  same solver with the power over the partitions' M6-M7 arrays gives 1.73% for the partitions
-  (`flow/scripts/top_ir_estimate.tcl`, run record "Top IR drop: where the partitions' current enters").
-  `make check-top-ir` stands in for sign-off's figure on both rails, and fails on the final database of `d2d2f00`:
-  3.86% on VDD and 3.26% on VSS for the top, 4.29% and 3.70% with the row's 0.43%. Most of it is the top's own
-  cells (3.41% on VDD in the south-west corner, 3.02% on VSS beside the cache), through the single via stacks from
-  the rails to the M5 straps; a denser M5 mesh took VDD to 2.53% in a trial, and the grid waits for sign-off's own
-  power figures of the top.
+* `hhm_top` ir: a `tool:` row (sign-off 1.6d, 10.55% on VDD and 10.22% on VSS at `u_row3`'s centre node on the
+  final database of `d2d2f00`; not tried again in this run, since there is no top final database of the current
+  flow and the command's version is unchanged). Sign-off's analysis puts each partition's whole power at one node at
+  its centre. `make check-top-ir` stands in for it on both rails. On the global-route database of the current grid
+  (M8 and M9 at 10.8 um) the partitions' share is 0.43% (1.73% before), and the top's share is 4.35% on VDD and
+  3.32% on VSS, 4.78% and 3.75% with the row's 0.43%, nearly all the top's own cells at the query read logic in the
+  south-west corner. Denser M5 or M7 straps cut the drop in trials but cost the buses their routes (run record "Top
+  grid: the own cells' drop and the partitions' feed"); the fix is not found.
 * `hhm_top` drc: one V1.S.2 marker at (400.95, 64.97): the router's access via on a clock gate's `CLK` pin
   (`ICGx8DC_ASAP7_75t_L`) stands 20.6 nm corner to corner from the cut that the pin itself carries, a rule that the
   technology LEF does not give the router. The pin access fix is not written.
 * Flat clock tree (`checks/clock_tree`, own check): insertion 450.9 ps at SS (passes), skew 125.6 ps at SS (at most
   100), 78.1 ps at FF (`d2d2f00`). Each row spreads 69 ps inside and the top's earliest groups arrive 56 ps before
-  the rows' mean.
+  the rows' mean. Measured alone on their final databases, the row's registers spread from 192.0 to 260.9 ps (5th to
+  95th percentile 203.4 to 237.7 ps) and the cache's from 160.9 to 224.1 ps, each tail a clock gate or level buffer
+  that the tree clocks early or late (run record "Partitions rebuilt on an empty build folder"); no fix was tried.
 * Own checks: `make signoff` flushes the chains of the final netlists (`STAGE=final`); both chains of a routed row
   shifted right. The clock-tree and flat-timing checks have failed on a missing input and, on `d2d2f00`, on real
   figures over their limits (skew 125.6 ps, setup -5.0 ps), but not yet on an edited copy of good inputs. The
@@ -163,7 +165,8 @@ from the sign-off runs of the flow of `d86f381`, the top's from its sign-off run
   it is proved against the ECO netlist at every endpoint, routes without markers and changes 1.859% of the row's
   instances. With the patch's own cells sized for their loads and its busiest register inputs buffered, setup meets
   at SS by 3.4 ps at sign-off. Equivalence still leaves the untouched key hash's 96 registers undecided, so the ECO
-  row's sign-off stays open on equiv. The top's ECO level (`make eco-hhm_top_eco`) and `make handoff-eco` have
+  row's sign-off stays open on equiv; rebuilt on the rebuilt row (flow of `46180f2`) it ends SIGNOFF OPEN with 29
+  passed, setup +3.4 ps, hold +5.5 ps and 95 registers undecided, and changes 1.859% of the row's instances. The top's ECO level (`make eco-hhm_top_eco`) and `make handoff-eco` have
   been run only on a stand-in top (the route of `ecbe3b4` finished with the flow of `d2d2f00`, old descriptor
   event), where the rows' paths met by 43.1 ps of setup and 27.9 ps of hold and the repair changed nothing; its
   sign-off on that stand-in had not ended. There is no signed-off ECO row, ECO top, hand-off view set or release
