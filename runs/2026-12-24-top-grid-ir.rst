@@ -195,7 +195,8 @@ resistive layers. The flow now
 keeps M5, M6 and M7 as they were and builds M8 and M9 at 10.8 um, which carry no signal (``4e40782``).
 
 The congestion maps of the global route with M7 at 5.4 um (``7ddb9cf``) and of the flow's grid show the detours
-in the north channel and the east gap; the maps draw only the layers below M7 outside the partitions:
+in the north channel and the east gap; the partitions are drawn over the map as dark boxes, so M7 over them is not
+shown:
 
 .. image:: hhm_top_groute_congestion_m7_5p4.png
    :alt: global-route congestion of the top with M7 straps at 5.4 um
