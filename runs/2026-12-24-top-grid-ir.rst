@@ -220,6 +220,26 @@ run, the blockage removed before legalisation) left the query read logic in plac
 the south-east corner at a similar drop. The next attempt stays local to the corner: move or spread the query read
 logic, whose APB pins lie at x 350 to 361 on the south edge, or thicken the grid under it alone.
 
+Detailed route on the flow's grid
+---------------------------------
+
+The global route of the second row above ran in a scratch folder on ``2bb677d`` with the grid commands of
+``4e40782``. It was taken into the build folder, where the floorplan stage of ``5678584`` gave the same database, so
+every later stamp held, and its detailed route (eight threads) ended with no marker in 1,993 s,
+through the same counts as the route of ``18307d4`` (8,582, 1,098, 564, 16, 1, 1, 0), which took 10,159 s at four
+threads on the previous machine. The ECO stage's extraction and repair then read, before repair:
+
+.. code-block:: text
+
+   slow   setup wns      4.0 ps  tns        0.0 ps  hold wns     22.9 ps
+   fast   setup wns    222.6 ps  tns        0.0 ps  hold wns     -0.6 ps
+   [INFO RSZ-0034] Found 23 slew violations.
+   [INFO RSZ-0046] Found 255 endpoints with hold violations.
+   eco_repair: 284 cells added, 555 nets to route again
+
+against +3.8 ps, +223.2 ps, +22.8 ps and -0.8 ps, 289 cells and 565 nets on ``18307d4``. The ECO stage's route of
+the changed nets, the final stage and the top's sign-off were not finished in this run.
+
 Not done
 --------
 
