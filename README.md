@@ -21,7 +21,9 @@ DRC marker and IR. The next build of the top (`18307d4`) routed with no marker a
 parasitics, but its ECO stage and sign-off did not finish. In this run the top was rebuilt through global route on three grids meant for its IR drop. Denser M7 straps sent
 the buses round the partitions and missed setup at SS by 181 to 265 ps; the grid of the flow now (M8 and M9 at
 10.8 um) ends its global route at -1.8 ps as before (run record "Top grid: the own cells' drop and the partitions'
-feed"). There is no routed top of the current flow yet. The ECO row ends SIGNOFF OPEN (29 passed, equivalence open on the key hash). Each miss stands under
+feed"). On that grid the top's detailed route ends with no marker in 33 minutes at eight threads, at +4.0 ps of
+setup at SS and -0.6 ps of hold at FF on extracted parasitics before its ECO repair; its ECO stage and sign-off have
+not finished. The ECO row ends SIGNOFF OPEN (29 passed, equivalence open on the key hash). Each miss stands under
 "Open items" and in `signoff/pending`.
 
 ## Targets and measured results
@@ -132,8 +134,9 @@ top's from its sign-off run on the flow of `d2d2f00`.
   at SS) is the descriptor counter, whose event is registered since `8f7be2a`; with the decision enables beside the
   middle channel's mouth (`18307d4`) the next build's global route ends without overflow at -1.8 ps at SS, and its
   detailed route with no marker, at +3.8 ps of setup at SS and -0.8 ps of hold at FF on extracted parasitics, with
-  14 slews over 320 ps. The current flow (grid of `4e40782`) reaches the same global route; its detailed route, ECO
-  stage and sign-off have not run to the end.
+  14 slews over 320 ps. The current flow (grid of `4e40782`) reaches the same global route and a detailed route
+  with no marker (1,993 s at eight threads), +4.0 ps at SS and -0.6 ps of hold at FF before the ECO repair (284
+  cells, 555 nets to route again); its ECO stage, final stage and sign-off have not run to the end.
 * `hhm_top` grid: the 291 buffers at the cache's west pins had their supply pins on no net, because
   `global_connect` skips dont-touch cells. The final stage ties them since `42ed213` (grid then passes).
 * `hhm_top` electrical: slew 331.8 ps at SS on one wire buffer's 145 um net in the middle channel, which the ECO
