@@ -260,6 +260,67 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - no router marker; deck not run
      - 100,926
 
+   * - row rebuilt on an empty build folder, whole sign-off (PASS)
+     - ``46180f2``
+     - ``sketch_row``
+     - GDS, whole sign-off
+     - +14.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 14,883
+   * - cache rebuilt on an empty build folder, whole sign-off (PASS)
+     - ``46180f2``
+     - ``flow_cache``
+     - GDS, whole sign-off
+     - +7.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,472
+   * - ECO row on the rebuilt row, whole sign-off (OPEN, equiv)
+     - ``46180f2``
+     - ``sketch_row_eco``
+     - GDS, whole sign-off
+     - +3.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 14,883
+   * - top with denser M5 and M7 straps (global-route parasitics)
+     - ``6154482``
+     - ``hhm_top``
+     - global route
+     - -264.9
+     - -1,210.5
+     - +9.9
+     - 0
+     - not routed
+     - 100,926
+   * - top with M7 straps at 5.4 um (global-route parasitics)
+     - ``7ddb9cf``
+     - ``hhm_top``
+     - global route
+     - -181.0
+     - -487.5
+     - +10.0
+     - 0
+     - not routed
+     - 100,926
+   * - top with M8 and M9 straps at 10.8 um (extracted parasitics before the ECO repair)
+     - ``4e40782``
+     - ``hhm_top``
+     - detailed route; ECO stage not finished
+     - +4.0
+     - 0
+     - -0.6
+     - 0
+     - no router marker; deck not run
+     - 100,926
+
 Records:
 
 * ``2026-12-21-first-synthesis.rst``: cells per level at the first synthesis, and the stash depth
