@@ -237,12 +237,23 @@ threads on the previous machine. The ECO stage's extraction and repair then read
    [INFO RSZ-0046] Found 255 endpoints with hold violations.
    eco_repair: 284 cells added, 555 nets to route again
 
-against +3.8 ps, +223.2 ps, +22.8 ps and -0.8 ps, 289 cells and 565 nets on ``18307d4``. The ECO stage's route of
-the changed nets, the final stage and the top's sign-off were not finished in this run.
+against +3.8 ps, +223.2 ps, +22.8 ps and -0.8 ps, 289 cells and 565 nets on ``18307d4``. The ECO stage's three sessions were started by hand with the settings that make passes, and the final stage and
+the stream by make. The route of the changed
+nets ended with no marker in about 27 minutes (550, 24, 16, 2, 2, 0), and the final stage and the stream followed
+(46 s and 15 s). The final stage's own report:
+
+.. code-block:: text
+
+   slow   setup wns      4.0 ps  tns        0.0 ps  hold wns     29.0 ps
+   fast   setup wns    222.2 ps  tns        0.0 ps  hold wns      9.8 ps
+
+``make check-top-ir`` on that final database: VDD 4.19% for the top (partitions 0.435%, own cells 4.06% at the
+south-west corner), 4.62% with the row's 0.43%; VSS 3.28% and 3.71%. Both fail. The top's whole sign-off, the flat
+clock-tree and timing checks and the ECO top were not run on it in this run.
 
 Not done
 --------
 
-* The top's own share still fails the check (4.35% on VDD, 3.32% on VSS on the flow's grid, global route).
+* The top's own share still fails the check (4.19% on VDD, 3.28% on VSS on the final database of the flow's grid).
 * The figures rest on one placement and on the solver's default activity for the top's cells, not on sign-off's
   workload power.

@@ -22,8 +22,9 @@ parasitics, but its ECO stage and sign-off did not finish. In this run the top w
 the buses round the partitions and missed setup at SS by 181 to 265 ps; the grid of the flow now (M8 and M9 at
 10.8 um) ends its global route at -1.8 ps as before (run record "Top grid: the own cells' drop and the partitions'
 feed"). On that grid the top's detailed route ends with no marker in 33 minutes at eight threads, at +4.0 ps of
-setup at SS and -0.6 ps of hold at FF on extracted parasitics before its ECO repair; its ECO stage and sign-off have
-not finished. The ECO row ends SIGNOFF OPEN (29 passed, equivalence open on the key hash). Each miss stands under
+setup at SS and -0.6 ps of hold at FF on extracted parasitics before its ECO repair, and its ECO stage and final
+stage end with no marker (`make check-top-ir` on that final database: 4.19% on VDD, 3.28% on VSS, open); its
+sign-off has not run. The ECO row ends SIGNOFF OPEN (29 passed, equivalence open on the key hash). Each miss stands under
 "Open items" and in `signoff/pending`.
 
 ## Targets and measured results
@@ -53,7 +54,7 @@ estimates.
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 99.0% of branches over the 46 runs of every bench, the ECO's included (`f4bd976`) | `checks/coverage`, run record "Top: descriptor event register and the decision enables" |
 | routing | no overflow, no router violation | 0 and 0 at every level | run record "Top closure and second partition pass", `d5808fb` |
 | DRC | none | row 0, cache 0 (`d86f381`); top 1 (V1.S.2 at a clock gate's pin, open, `d2d2f00`) | `runs/signoff.csv`, run record "Top sign-off on the spacing-only trunk route" |
-| IR drop | 1% in each partition, 2% at the top | row 0.42%, cache 0.33% (`d86f381`); top 10.55% in sign-off 1.6d (open, `d2d2f00`), of which sign-off's point model of the partitions is most; `make check-top-ir` on the current grid's global route (`4e40782`): top 4.35% on VDD and 3.32% on VSS, of which the partitions 0.43%, open | run record "Top grid: the own cells' drop and the partitions' feed" |
+| IR drop | 1% in each partition, 2% at the top | row 0.42%, cache 0.33% (`d86f381`); top 10.55% in sign-off 1.6d (open, `d2d2f00`), of which sign-off's point model of the partitions is most; `make check-top-ir` on the current grid's final database (`4e40782`): top 4.19% on VDD and 3.28% on VSS, of which the partitions 0.44%, open | run record "Top grid: the own cells' drop and the partitions' feed" |
 | clock insertion and skew | 590 ps, 100 ps, flat through both levels | 450.9 ps and 125.6 ps at SS, 283.4 ps and 78.1 ps at FF (`d2d2f00`; skew at SS open) | run records "Clock structure", "Top sign-off on the spacing-only trunk route" |
 
 ## Using the repository
@@ -136,7 +137,8 @@ top's from its sign-off run on the flow of `d2d2f00`.
   detailed route with no marker, at +3.8 ps of setup at SS and -0.8 ps of hold at FF on extracted parasitics, with
   14 slews over 320 ps. The current flow (grid of `4e40782`) reaches the same global route and a detailed route
   with no marker (1,993 s at eight threads), +4.0 ps at SS and -0.6 ps of hold at FF before the ECO repair (284
-  cells, 555 nets to route again); its ECO stage, final stage and sign-off have not run to the end.
+  cells, 555 nets to route again), and an ECO route and final stage with no marker; its sign-off, flat checks and
+ECO top have not run.
 * `hhm_top` grid: the 291 buffers at the cache's west pins had their supply pins on no net, because
   `global_connect` skips dont-touch cells. The final stage ties them since `42ed213` (grid then passes).
 * `hhm_top` electrical: slew 331.8 ps at SS on one wire buffer's 145 um net in the middle channel, which the ECO
