@@ -145,11 +145,12 @@ ECO top have not run.
   repair left as it was. Extraction reads up to 68% more slew than the global-route parasitics on the west logic's
   long nets, so the top needs its ECO repair; the gap has not been traced.
 * `hhm_top` ir: a `tool:` row (sign-off 1.6d, 10.55% on VDD and 10.22% on VSS at `u_row3`'s centre node on the
-  final database of `d2d2f00`; not tried again in this run, since there is no top final database of the current
-  flow and the command's version is unchanged). Sign-off's analysis puts each partition's whole power at one node at
+  final database of `d2d2f00`; not tried again in this run, whose top final database came too late for a sign-off
+  run, and the command's version is unchanged). Sign-off's analysis puts each partition's whole power at one node at
   its centre. `make check-top-ir` stands in for it on both rails. On the global-route database of the current grid
   (M8 and M9 at 10.8 um) the partitions' share is 0.43% (1.73% before), and the top's share is 4.35% on VDD and
-  3.32% on VSS, 4.78% and 3.75% with the row's 0.43%, nearly all the top's own cells at the query read logic in the
+  3.32% on VSS, 4.78% and 3.75% with the row's 0.43% (4.19% and 3.28% on the final database), nearly all the top's
+  own cells at the query read logic in the
   south-west corner. Denser M5 or M7 straps cut the drop in trials but cost the buses their routes (run record "Top
   grid: the own cells' drop and the partitions' feed"); the fix is not found.
 * `hhm_top` drc: one V1.S.2 marker at (400.95, 64.97): the router's access via on a clock gate's `CLK` pin
