@@ -74,14 +74,16 @@ tests of the ECO netlist tool and of the change count, the patched model's tests
 `N passed, M failed`. Open items stand in `signoff/pending`, one row each with its figure.
 
 `make signoff` builds the two partitions side by side to GDS and their abstracts, then the top from those abstracts
-while the partitions' sign-off runs, and the ECO row beside the top. It runs `signoff run` whole on every level in
-hierarchy order, the base design first and then the ECO (`sketch_row_eco`, and `hhm_top_eco` from the signed-off
-top), and then the project's own checks on both: the floorplan and scan check, `checks/targets` (SLVT share,
-utilization, aspect and channels, routing layers, IR-drop split, latency and promotion), the scan shift simulation of
-every chain, the flat clock-tree and flat timing scripts, the top IR check and the ECO's change count. The sign-off
-command measures the rest. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`. Each level runs
-at a thread count pinned in the Makefile (seven for each partition, eight for the top), because placement and routing
-repeat exactly only at the same count.
+while the ECO row builds and the partitions' and the ECO row's sign-off run beside it, then the ECO top beside the
+top's sign-off, and the ECO top's sign-off beside the base design's own checks. It runs `signoff run` whole on every
+level, each after the levels that it instantiates (`sketch_row`, `flow_cache`, `sketch_row_eco`, `hhm_top`, and
+`hhm_top_eco` from the signed-off top), and then the project's own checks on both designs: the floorplan and scan
+check, `checks/targets` (SLVT share, utilization, aspect and channels, routing layers, IR-drop split, latency and
+promotion), the scan shift simulation of every chain, the flat clock-tree and flat timing scripts, the top IR check,
+the ECO's change count and `make handoff-base` and `make handoff-eco`. The sign-off command measures the rest.
+`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`. Each level runs at a thread count pinned in
+the Makefile (seven for each partition, eight for the top), because placement and routing repeat exactly only at the
+same count; the sign-off runs beside a layout take seven cores.
 
 Other targets: `make final` (every level to GDS), `make final-LEVEL`, `make place-LEVEL`, `make synth-LEVEL`,
 `make test-model`, `make bench`, `make check-floorplan LEVEL=...`, `make check-scan-shift LEVEL=...`,
