@@ -17,6 +17,7 @@ TOP_LIMIT_PCT = 2.0
 RAIL_LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
 MODES = ("spread", "own")
+POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PARTITIONS = {"u_row0": "sketch_row", "u_row1": "sketch_row", "u_row2": "sketch_row", "u_row3": "sketch_row",
               "u_cache": "flow_cache"}
 PROXY_PREFIX = "ir_proxy_"
@@ -32,15 +33,17 @@ whole power at one node at the centre of its outline, so this check stands in fo
 For each rail, flow/scripts/top_ir_estimate.tcl solves the grid twice:
   spread  the partitions' power_mw from their sign-off reports, shared evenly over their arrays of the
           rail, the top's own cells drawing nothing
-  own     the top's own cells at the solver's default activity, the partitions drawing nothing
+  own     the top's own cells at the workload's power: each instance draws the power that the top's
+          sign-off run (--top-signoff) gives it in power/instances.tsv, as in sign-off's own IR analysis;
+          the partitions draw nothing
 
-The two drops are added node by node (each instance's terminal on the rail). The proxies at the arrays
+No Liberty is loaded, so that no cell draws the timer's own power in addition. The spread and own drops are added node by node (each instance's terminal on the rail). The proxies at the arrays
 exist in the spread case only and count with their spread drop alone. The worst node is the top's share,
 at most 2% of 0.7 V. The partition share is the largest ir_drop_pct of the partitions' sign-off reports
 (the worse of their two rails), and the sum of the two must be at most 3%.
 
-A missing database, report or figure, an OpenROAD error, or a node file or log that cannot be read fails
-the check.
+A missing database, report, figure or instance power, an OpenROAD error, or a node file or log that cannot be
+read fails the check.
 """
 
 
@@ -78,6 +81,58 @@ def read_report(folder, level):
     if values["ir_drop_pct"] < 0:
         raise Unreadable(f"{shown(path)} gives ir_drop_pct {values['ir_drop_pct']}")
     return values
+
+
+# The top's sign-off power of each instance, the partitions left out (they draw in the spread case).
+def read_instance_powers(folder):
+    report = Path(folder) / "report.json"
+    if not report.is_file():
+        raise Unreadable(f"{shown(report)} does not exist")
+    try:
+        top = json.loads(report.read_text()).get("top")
+    except (OSError, ValueError, AttributeError) as error:
+        raise Unreadable(f"{shown(report)} is not a sign-off report: {error}")
+    if top != "hhm_top":
+        raise Unreadable(f"{shown(report)} is not a sign-off report of hhm_top (top {top!r})")
+    path = Path(folder) / "power" / "instances.tsv"
+    if not path.is_file():
+        raise Unreadable(f"{shown(path)} does not exist")
+    powers = {}
+    with open(path, newline="") as file:
+        reader = csv.reader(file, delimiter="\t")
+        header = next(reader, None)
+        if header != POWER_HEADER:
+            raise Unreadable(f"{shown(path)}: header {header} not understood")
+        for row in reader:
+            line = reader.line_num
+            try:
+                watts = float(row[5])
+            except (ValueError, IndexError):
+                raise Unreadable(f"{shown(path)} line {line} not understood: {' '.join(row)[:80]}")
+            if len(row) != 6 or not row[0] or not math.isfinite(watts) or watts < 0:
+                raise Unreadable(f"{shown(path)} line {line} not understood: {' '.join(row)[:80]}")
+            if row[0] in powers:
+                raise Unreadable(f"{shown(path)} line {line}: {row[0]} given twice")
+            powers[row[0]] = watts
+    missing = [name for name in PARTITIONS if name not in powers]
+    if missing:
+        raise Unreadable(f"{shown(path)} has no line for {', '.join(missing)}: not the top's run")
+    for name in PARTITIONS:
+        del powers[name]
+    if not powers:
+        raise Unreadable(f"{shown(path)} holds no instance of the top")
+    return powers
+
+
+def write_instance_powers(powers, out):
+    path = Path(out) / "own_powers.txt"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w") as file:
+        for name, watts in powers.items():
+            if any(character.isspace() or character in "{}\\\"" for character in name):
+                raise Unreadable(f"instance name {name!r} can't be passed to the solver")
+            file.write(f"{name} {watts!r}\n")
+    return path
 
 
 # SOLVER FILES
@@ -164,14 +219,15 @@ def judge(net, top_pct, partition, partition_pct, where):
 
 
 # OPENROAD
-def run_estimate(mode, net, database, out, powers, threads):
+def run_estimate(mode, net, database, out, powers, threads, inst_powers=None):
     folder = Path(out) / mode
     folder.mkdir(parents=True, exist_ok=True)
     for name in (f"{net}.voltage.csv", f"{net}.current.csv", f"{net}.log"):
         (folder / name).unlink(missing_ok=True)
     log = folder / f"{net}.log"
     environment = dict(os.environ, MODE=mode, NET=net, DB=str(Path(database).resolve()), OUT=str(folder.resolve()),
-                       POWERS=" ".join(f"{name} {watts!r}" for name, watts in powers.items()))
+                       POWERS=" ".join(f"{name} {watts!r}" for name, watts in powers.items()),
+                       INST_POWERS=str(Path(inst_powers).resolve()) if inst_powers else "")
     command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(threads), ESTIMATE]
     try:
         with open(log, "w") as file:
@@ -202,6 +258,8 @@ def main():
     parser.add_argument("--db", default="build/hhm_top/final.odb", help="the top's database, with its grid")
     parser.add_argument("--row-signoff", default="build/signoff/sketch_row", help="sign-off folder of sketch_row")
     parser.add_argument("--cache-signoff", default="build/signoff/flow_cache", help="sign-off folder of flow_cache")
+    parser.add_argument("--top-signoff", default="build/signoff/hhm_top",
+                        help="sign-off folder of the top, whose power/instances.tsv gives the own case's power")
     parser.add_argument("--out", default="build/top_ir", help="folder for the solver's files and logs")
     parser.add_argument("--threads", type=int, default=2, help="threads of each OpenROAD run")
     parser.add_argument("--jobs", type=int, default=4, help="OpenROAD runs at once")
@@ -209,7 +267,7 @@ def main():
     folders = {"sketch_row": args.row_signoff, "flow_cache": args.cache_signoff}
 
     print(f"top_ir: database {shown(args.db)}, reports {shown(folders['sketch_row'])} and "
-          f"{shown(folders['flow_cache'])}")
+          f"{shown(folders['flow_cache'])}, the top's instance powers from {shown(args.top_signoff)}")
     try:
         if not Path(args.db).is_file():
             raise Unreadable(f"{shown(args.db)} does not exist")
@@ -220,9 +278,14 @@ def main():
         print("partitions: " + ", ".join(f"{level} {report['power_mw']:.2f} mW and {report['ir_drop_pct']:.3f}% "
                                          f"of its own" for level, report in reports.items()))
 
+        own_powers = read_instance_powers(args.top_signoff)
+        print(f"own cells: {len(own_powers)} instances, {1000 * sum(own_powers.values()):.4f} mW at the workload")
+        inst_powers = write_instance_powers(own_powers, args.out)
+
         runs = [(mode, net) for net in RAILS for mode in MODES]
         with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            futures = {run: pool.submit(run_estimate, *run, args.db, args.out, powers, args.threads) for run in runs}
+            futures = {run: pool.submit(run_estimate, *run, args.db, args.out, powers, args.threads,
+                                        inst_powers if run[0] == "own" else None) for run in runs}
         results = {run: future.result() for run, future in futures.items()}
     except Unreadable as error:
         print(f"FAIL  inputs  unreadable: {error}")

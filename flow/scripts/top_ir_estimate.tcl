@@ -3,14 +3,16 @@
 #   point   each partition draws its power at the single terminal node that the solver gives an instance
 #   spread  each partition draws its power evenly over the net's M6-M7 via arrays that join the top's grid to
 #           its supply pins, through proxy cells tied to each array by a stub of near-zero resistance
-#   own     the top's own cells at the solver's default activity, the partitions drawing nothing
+#   own     the top's own cells at the workload's power, each instance drawing the power that the top's sign-off
+#           run gives it (INST_POWERS, a file of instance names and watts), the partitions drawing nothing
 # DB is the top's database, POWERS a list of partition instances and watts, OUT a folder for the node and segment
 # files.
 set level hhm_top
 source flow/lib/kit.tcl
 source flow/hhm_top/setup.tcl
 read_db $::env(DB)
-read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz
+# No Liberty is read: the solver adds the timer's own power of every cell that has a Liberty view to the powers
+# given here, so with a library loaded each of its cells would draw twice (as sign-off's analysis, which reads none).
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -77,11 +79,39 @@ foreach swire [$net getSWires] {
 }
 
 # LOADS
-# The top's own cells keep the solver's default power except in the spread case.
-if {$mode eq "spread"} {
-  foreach inst [$block getInsts] {
-    psm::set_inst_power $inst [sta::cmd_scene] 0.0
+# The top's own cells draw nothing in the spread and point cases and their sign-off power in the own case. In the
+# own case every instance other than a partition must have a power, as in sign-off's own analysis, which takes the
+# names without their escapes.
+if {$mode ni {point spread own}} {
+  error "MODE is $mode, not point, spread or own"
+}
+if {$mode eq "own"} {
+  set file [open $::env(INST_POWERS)]
+  set inst_watts [dict create]
+  while {[gets $file line] >= 0} {
+    lassign $line name watts
+    dict set inst_watts $name $watts
   }
+  close $file
+  set missing {}
+  set total 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $inst_watts $name]} {
+      lappend missing $name
+      continue
+    }
+    set watts [dict get $inst_watts $name]
+    psm::set_inst_power $inst [sta::cmd_scene] $watts
+    set total [expr {$total + $watts}]
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] instances have no power in $::env(INST_POWERS), first [lindex $missing 0]"
+  }
+  puts [format "own cells: %d instances, %.4f mW at the workload" [dict size $inst_watts] [expr {1000 * $total}]]
 }
 set proxy_master [$db findMaster DECAPx1_ASAP7_75t_R]
 set stack [lmap name {VIA12 VIA23 VIA34 VIA45 VIA56} {$tech findVia $name}]

@@ -121,16 +121,72 @@ def test_missing_or_other_report_fails(tmp_path):
         top_ir.read_report(folder, "sketch_row")
 
 
+# THE TOP'S INSTANCE POWERS
+POWER_HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+PARTITION_LINES = "".join(f"{name}\t{name}\t0.0\t0.0\t0.0\t0.0\n"
+                          for name in ("u_row0", "u_row1", "u_row2", "u_row3", "u_cache"))
+
+
+def write_top_run(folder, lines, top="hhm_top"):
+    (folder / "power").mkdir(parents=True, exist_ok=True)
+    (folder / "report.json").write_text(json.dumps({"name": top, "top": top, "figures": {}}))
+    (folder / "power" / "instances.tsv").write_text(POWER_HEADER + lines)
+    return folder
+
+
+def test_instance_powers_leave_the_partitions_out(tmp_path):
+    folder = write_top_run(tmp_path / "top", PARTITION_LINES + "c1\tAO32x2_ASAP7_75t_R\t1e-9\t4e-10\t1e-10\t1.5e-9\n"
+                           "g_entry[53].u_cell\tICGx8DC_ASAP7_75t_L\t1e-6\t0\t0\t1e-6\n")
+    assert top_ir.read_instance_powers(folder) == {"c1": 1.5e-9, "g_entry[53].u_cell": 1e-6}
+    path = top_ir.write_instance_powers(top_ir.read_instance_powers(folder), tmp_path / "out")
+    assert path.read_text() == "c1 1.5e-09\ng_entry[53].u_cell 1e-06\n"
+
+
+@pytest.mark.parametrize("lines, message", [
+    (PARTITION_LINES + "c1\tINVx1\t0\t0\t0\n", "line 7 not understood"),
+    (PARTITION_LINES + "c1\tINVx1\t0\t0\t0\tnan\n", "line 7 not understood"),
+    (PARTITION_LINES + "c1\tINVx1\t0\t0\t0\t-1e-9\n", "line 7 not understood"),
+    (PARTITION_LINES + "c1\tINVx1\t0\t0\t0\t1e-9\nc1\tINVx1\t0\t0\t0\t1e-9\n", "c1 given twice"),
+    ("c1\tINVx1\t0\t0\t0\t1e-9\n", "no line for u_row0"),
+    (PARTITION_LINES, "holds no instance of the top"),
+])
+def test_bad_instance_powers_fail(tmp_path, lines, message):
+    folder = write_top_run(tmp_path / "top", lines)
+    with pytest.raises(Unreadable, match=message):
+        top_ir.read_instance_powers(folder)
+
+
+def test_missing_or_other_top_run_fails(tmp_path):
+    with pytest.raises(Unreadable, match="report.json does not exist"):
+        top_ir.read_instance_powers(tmp_path)
+    folder = write_top_run(tmp_path / "row", PARTITION_LINES + "c1\tINVx1\t0\t0\t0\t1e-9\n", top="sketch_row")
+    with pytest.raises(Unreadable, match="not a sign-off report of hhm_top"):
+        top_ir.read_instance_powers(folder)
+    (folder / "report.json").write_text(json.dumps({"name": "hhm_top", "top": "hhm_top"}))
+    (folder / "power" / "instances.tsv").unlink()
+    with pytest.raises(Unreadable, match="instances.tsv does not exist"):
+        top_ir.read_instance_powers(folder)
+    (folder / "power" / "instances.tsv").write_text("instance\tpower\n")
+    with pytest.raises(Unreadable, match="header"):
+        top_ir.read_instance_powers(folder)
+
+
+def test_name_the_solver_cannot_read_fails(tmp_path):
+    with pytest.raises(Unreadable, match="can't be passed"):
+        top_ir.write_instance_powers({"a{b": 1e-9}, tmp_path)
+
+
 # WHOLE CHECK WITHOUT OPENROAD
 def run_check(tmp_path, monkeypatch, capsys, own_drop, row_share=0.43):
     database = tmp_path / "top.odb"
     database.write_bytes(b"odb")
     write_report(tmp_path / "row", "sketch_row", power_mw=153.0, ir_drop_pct=row_share)
     write_report(tmp_path / "cache", "flow_cache", power_mw=86.4, ir_drop_pct=0.33)
+    write_top_run(tmp_path / "top", PARTITION_LINES + "c1\tINVx1\t0\t0\t0\t2e-6\n")
     seen = {}
 
-    def estimate(mode, net, db, out, powers, threads):
-        seen[(mode, net)] = powers
+    def estimate(mode, net, db, out, powers, threads, inst_powers=None):
+        seen[(mode, net)] = (powers, inst_powers)
         if mode == "spread":
             return {("c1", net): node(0.003), ("ir_proxy_1", net): node(0.008, 9.0)}, {"u_row0": 338}
         return {("c1", net): node(own_drop)}, {"u_row0": 338}
@@ -138,10 +194,14 @@ def run_check(tmp_path, monkeypatch, capsys, own_drop, row_share=0.43):
     monkeypatch.setattr(top_ir.shutil, "which", lambda name: "/usr/bin/openroad")
     monkeypatch.setattr(top_ir, "run_estimate", estimate)
     monkeypatch.setattr(sys, "argv", ["top_ir.py", "--db", str(database), "--row-signoff", str(tmp_path / "row"),
-                                      "--cache-signoff", str(tmp_path / "cache"), "--out", str(tmp_path / "out")])
+                                      "--cache-signoff", str(tmp_path / "cache"), "--top-signoff",
+                                      str(tmp_path / "top"), "--out", str(tmp_path / "out")])
     status = top_ir.main()
-    assert seen[("own", "VSS")]["u_row3"] == pytest.approx(0.153)
-    assert seen[("spread", "VDD")]["u_cache"] == pytest.approx(0.0864)
+    assert seen[("own", "VSS")][0]["u_row3"] == pytest.approx(0.153)
+    assert seen[("spread", "VDD")][0]["u_cache"] == pytest.approx(0.0864)
+    assert Path(seen[("own", "VDD")][1]).read_text() == "c1 2e-06\n"
+    assert seen[("spread", "VDD")][1] is None
+    assert sorted(seen) == [("own", "VDD"), ("own", "VSS"), ("spread", "VDD"), ("spread", "VSS")]
     return status, capsys.readouterr().out
 
 
@@ -150,7 +210,28 @@ def test_check_passes(tmp_path, monkeypatch, capsys):
     assert status == 0
     assert "PASS  VDD  top 1.429% <=2%  sketch_row 0.430%  sum 1.859% <=3%  at c1 (1.000, 2.000)" in out
     assert "PASS  VSS  top 1.429%" in out
+    assert "own cells: 1 instances, 0.0020 mW at the workload" in out
     assert out.endswith("top_ir: 2 passed, 0 failed\n")
+
+
+def test_check_fails_on_the_workload_drop(tmp_path, monkeypatch, capsys):
+    status, out = run_check(tmp_path, monkeypatch, capsys, own_drop=0.012)
+    assert status == 1
+    assert "FAIL  VDD  top 2.143% <=2%" in out
+
+
+def test_missing_top_run_fails(tmp_path, monkeypatch, capsys):
+    database = tmp_path / "top.odb"
+    database.write_bytes(b"odb")
+    write_report(tmp_path / "row", "sketch_row", power_mw=153.0, ir_drop_pct=0.43)
+    write_report(tmp_path / "cache", "flow_cache", power_mw=86.4, ir_drop_pct=0.33)
+    monkeypatch.setattr(top_ir.shutil, "which", lambda name: "/usr/bin/openroad")
+    monkeypatch.setattr(sys, "argv", ["top_ir.py", "--db", str(database), "--row-signoff", str(tmp_path / "row"),
+                                      "--cache-signoff", str(tmp_path / "cache"), "--top-signoff",
+                                      str(tmp_path / "none"), "--out", str(tmp_path / "out")])
+    assert top_ir.main() == 1
+    out = capsys.readouterr().out
+    assert "FAIL  inputs  unreadable:" in out and "report.json does not exist" in out
 
 
 def test_check_fails_on_the_sum(tmp_path, monkeypatch, capsys):
