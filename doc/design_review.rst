@@ -87,9 +87,12 @@ Plan review
      - open. Sign-off's IR drop is 0.42% in the row and 0.33% in the cache (run record "Partitions signed off"), and
        10.66% at the top (run record "Top closure and second partition pass"). Sign-off puts each partition's
        power at one node at its centre. With the same solver and the partitions' power over their M6-M7 via arrays
-       the partitions' share is 1.73%, near the hand estimate of 1.9% (run record "Top power grid"), but the top's
-       own cells drop 3.63% in the south-west corner, 4.08% in all (run record "Top IR drop: where the partitions'
-       current enters")
+       the partitions' share is 1.73%, near the hand estimate of 1.9% (run record "Top power grid"), and 0.44%
+       with M8 and M9 straps at 10.8 um (run record "Top grid: the own cells' drop and the partitions' feed").
+       The own cells' 3.63% there came from the AO cells' default power, which the solver adds to the given
+       powers; at the workload's power of the top's sign-off run the own check reads 1.20% on VDD and 0.39% on
+       VSS for the top, 1.64% and 0.82% with the row's share (``make check-top-ir``, run record "Top IR check: the
+       own cells at the workload's power")
    * - 10
      - Under one descriptor per cycle a query never finds an idle cycle, and a read that holds ``apb_pready`` low
        hangs the bus.

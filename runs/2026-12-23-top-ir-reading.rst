@@ -1,6 +1,14 @@
 Top IR drop: where the partitions' current enters
 =================================================
 
+.. note::
+
+   Correction: the own-cell figures in this record came from a case that drew the AO cells' default-activity
+   power, which the solver adds to the given powers, and not the workload's power. The run record "Top IR check:
+   the own cells at the workload's power" gives the cause and the check's figures since; the spread (partition)
+   figures stand.
+
+
 Sign-off read 10.66% of static drop on VDD and 10.33% on VSS at the top (``d5808fb``), with the worst node at
 (258.0, 59.7), the middle of ``u_row3``, against a hand estimate of 1.9% for the top's share (run record "Top
 power grid"). No routed top exists on the signed-off partitions yet, and the node and segment files of that run

@@ -1,6 +1,14 @@
 Top grid: the own cells' drop and the partitions' feed
 =======================================================
 
+.. note::
+
+   Correction: the own-cell figures in this record came from a case that drew the AO cells' default-activity
+   power, which the solver adds to the given powers, and not the workload's power. The run record "Top IR check:
+   the own cells at the workload's power" gives the cause and the check's figures since; the spread (partition)
+   figures stand.
+
+
 The top IR check (``make check-top-ir``) failed on the final database of ``d2d2f00`` with 3.86% on VDD and 3.26% on
 VSS for the top's share (at most 2%). The run record "Top IR drop: where the partitions' current enters" found that
 the top's own cells carry most of it, in the south-west corner, and that denser M5 straps helped but cost routing

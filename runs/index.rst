@@ -364,3 +364,5 @@ Records:
   grid that cut the drop and broke the op bus's routes, and the grid that the flow builds now
 * ``2026-12-24-partition-rebuild.rst``: both partitions rebuilt on an empty build folder and signed off again, the
   ECO route's three failures and their handling, and the clock spread inside each partition
+* ``2026-12-24-top-ir-power-model.rst``: the top IR check's own-cell case, which drew the AO cells' default power
+  that the solver adds to the given powers, and the check at the workload's power of the top's sign-off run
