@@ -36,8 +36,9 @@ def top_figures(path):
         return None, f"missing input: {shown(path)} does not exist"
     try:
         report = json.loads(path.read_text())
-        if report["name"] != "hhm_top":
-            return None, f"unreadable: {shown(path)} is the report of {report['name']}"
+        # The ECO top's report is named hhm_top_eco; its design's top is hhm_top as well.
+        if report["top"] != "hhm_top":
+            return None, f"unreadable: {shown(path)} is the report of {report['name']} (top {report['top']})"
         figures = {name: entry["value"] if isinstance(entry, dict) else entry
                    for name, entry in report["figures"].items()}
     except (ValueError, KeyError, TypeError) as error:

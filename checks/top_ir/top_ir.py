@@ -65,7 +65,8 @@ def read_report(folder, level):
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
         raise Unreadable(f"{shown(path)} is not JSON: {error}")
-    if not isinstance(report, dict) or report.get("name") != level:
+    # A level's ECO (sketch_row_eco) signs off under a name of its own, with the same top.
+    if not isinstance(report, dict) or report.get("top") != level:
         raise Unreadable(f"{shown(path)} is not a sign-off report of {level}")
     figures = report.get("figures")
     if not isinstance(figures, dict):

@@ -90,9 +90,9 @@ def test_node_file_must_hold_the_solvers_worst(tmp_path):
 
 
 # SIGN-OFF REPORTS
-def write_report(folder, level, **figures):
+def write_report(folder, level, name=None, **figures):
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "report.json").write_text(json.dumps({"name": level, "figures": figures}))
+    (folder / "report.json").write_text(json.dumps({"name": name or level, "top": level, "figures": figures}))
     return folder
 
 
@@ -111,6 +111,15 @@ def test_bad_report_fails(tmp_path, figures, message):
     folder = write_report(tmp_path / "row", "sketch_row", **figures)
     with pytest.raises(Unreadable, match=message):
         top_ir.read_report(folder, "sketch_row")
+
+
+def test_eco_report_of_the_same_top(tmp_path):
+    # The ECO row signs off under its own name, with the row as its top.
+    folder = write_report(tmp_path / "row_eco", "sketch_row", name="sketch_row_eco", power_mw=150.0,
+                          ir_drop_pct=0.44)
+    assert top_ir.read_report(folder, "sketch_row") == {"power_mw": 150.0, "ir_drop_pct": 0.44}
+    with pytest.raises(Unreadable, match="not a sign-off report of flow_cache"):
+        top_ir.read_report(folder, "flow_cache")
 
 
 def test_missing_or_other_report_fails(tmp_path):
