@@ -28,6 +28,10 @@ set cts_cluster_size 10
 set cts_cluster_diameter 15       ;# um
 set cts_gate_sinks 16             ;# registers behind one clock gate
 set cts_gate_cell ICGx8DC_ASAP7_75t_L
+# Placement spreads the session table's entry registers: behind one gate they spanned up to 143 um
+# (half-perimeter), and sign-off's clocks check read 106.8 ps of slew at TT (at most 60) on 53 register clock
+# pins, all but one behind such gates, and that one behind a level buffer of the APB clock.
+set cts_sink_span 50              ;# um, half-perimeter of the registers behind one gate or level buffer
 set cts_late_gates {}
 set cts_balance_step 25.0         ;# ps, about one BUFx12 at SS
 set cts_hold_margin 15            ;# ps, for the gap between placement and extracted parasitics
@@ -48,6 +52,12 @@ set route_iterations 64
 set eco_slew_margin 10            ;# %, below the slew and capacitance limits, on extracted parasitics
 set eco_hold_margin 10            ;# ps
 set eco_setup_margin 0            ;# ps
+# The partitions' views hold for inputs driven like their SDC's driving cell; the top drove 44 block input
+# pins slower than 200 ps (269 ps at most) and the flat timing found one of them 71 ps later than the view.
+set eco_block_input_slew 200      ;# ps
+set eco_block_input_buffer BUFx4f_ASAP7_75t_R
+# Two wire buffers' nets in the middle channel stayed over 320 ps on extracted parasitics after the repair.
+set eco_slow_net_buffer BUFx12f_ASAP7_75t_R
 # Each threshold voltage has its own implant layer, so each needs its own fillers.
 set filler_cells {}
 foreach tag $vt_tags {

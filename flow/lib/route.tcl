@@ -1,9 +1,12 @@
 # CLOCK GATES
 # A gate with hundreds of registers needs a deep tree of its own, so the tree builder clocks it far ahead of
 # the registers, and its enable loses that time. Such a gate is copied, one copy to each group of at most
-# max_sinks nearby registers, so that every copy can drive its registers without a tree.
-proc split_clock_gates {max_sinks} {
+# max_sinks nearby registers, so that every copy can drive its registers without a tree. A level may also
+# bound a group's half-perimeter (max_span, um; 0 leaves it free): a gate's registers that placement spreads
+# over a long span are driven over a long wire of the gate's own, with no tree buffer on it.
+proc split_clock_gates {max_sinks {max_span 0}} {
   set block [ord::get_db_block]
+  set span [ord::microns_to_dbu $max_span]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -16,10 +19,10 @@ proc split_clock_gates {max_sinks} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    if {[llength $sinks] <= $max_sinks} {
+    set groups [split_by_location $sinks $max_sinks $span]
+    if {[llength $groups] <= 1} {
       continue
     }
-    set groups [split_by_location $sinks $max_sinks]
     set index 0
     foreach group $groups {
       if {$index == 0} {
@@ -51,19 +54,40 @@ proc split_clock_gates {max_sinks} {
   }
 }
 
-# Halves a list of {item x y} across its longer side until every part has at most size items.
-proc split_by_location {items size} {
-  if {[llength $items] <= $size} {
+# Halves a list of {item x y} across its longer side until every part has at most size items and, when span
+# is above 0, a half-perimeter of at most span (in database units).
+proc split_by_location {items size {span 0}} {
+  if {[llength $items] <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ($span <= 0 || $width + $height <= $span)} {
+    return [list $items]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_location [lrange $sorted $half end] $size $span]]
+}
+
+# Groups of iterms whose half-perimeter is at most max_span um (all in one group when max_span is 0).
+proc sink_groups {iterms max_span} {
+  if {$max_span <= 0} {
+    return [list $iterms]
+  }
+  set items {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm $x $y]
+  }
+  set groups {}
+  foreach group [split_by_location $items [llength $items] [ord::microns_to_dbu $max_span]] {
+    lappend groups [lmap item $group {lindex $item 0}]
+  }
+  return $groups
 }
 
 # Every gate drives its registers without a tree of its own, so it is sized for about a cluster's load.
@@ -240,8 +264,9 @@ proc clock_buffer_input {inst} {
 # A register should sit exactly one cell below a leaf net of the tree, a buffer or a clock gate. The tree
 # builder hangs a lone sink cluster straight on a branch net, so such sinks first get a leaf buffer of their
 # own. The registers on every leaf net then move behind a buffer of their own, while the clock gates stay on
-# the leaf net, so that gated registers no longer lag the others by the gate's delay.
-proc level_clock_sinks {root master_name} {
+# the leaf net, so that gated registers no longer lag the others by the gate's delay. With max_span (um) above
+# 0, a leaf net's registers get one such buffer for each group within that half-perimeter.
+proc level_clock_sinks {root master_name {max_span 0}} {
   set master [[ord::get_db] findMaster $master_name]
   set branches 0
   set queue [list $root]
@@ -264,7 +289,9 @@ proc level_clock_sinks {root master_name} {
     set leaf_net [clock_buffer_output $leaf]
     set registers [clock_sinks_on $leaf_net 0]
     if {[llength $registers]} {
-      move_behind_buffer $registers $leaf_net $master "clkbuf_level_[$root getName]_[incr levels]"
+      foreach group [sink_groups $registers $max_span] {
+        move_behind_buffer $group $leaf_net $master "clkbuf_level_[$root getName]_[incr levels]"
+      }
     }
   }
   puts "Gave $branches lone sink groups a leaf buffer and $levels leaf nets' registers a buffer of their own"
@@ -698,4 +725,171 @@ proc with_dont_touch_lifted {body} {
     $inst setDoNotTouch 1
   }
   return -options $options $message
+}
+
+# TRANSITIONS AT THE ROUTED TOP
+# A partition's timing view gives each input pin one setup figure, measured with the fast transition of the
+# driving cell that the partition's SDC puts on its inputs, so a slow transition at the pin makes the
+# partition's first cells later than the view says: the flat timing found a row's configuration input 71 ps
+# later than the view, where the top drove it at 269 ps over 150 um. Every block input pin whose transition
+# is over limit (ps) gets a buffer of master_name just outside the block, which drives that pin alone.
+proc buffer_slow_block_inputs {limit master_name} {
+  global block_masters
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no buffer master $master_name"
+  }
+  set step [ord::microns_to_dbu 2.0]
+  set slow {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        lappend slow [list $inst $iterm $slew]
+      }
+    }
+  }
+  set count 0
+  foreach item $slow {
+    lassign $item inst iterm slew
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set sides [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance buffer_x buffer_y
+    set name "pinbuf_[incr count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    set net [$iterm getNet]
+    foreach buffer_iterm [$buffer getITerms] {
+      if {[$buffer_iterm isInputSignal]} {
+        $buffer_iterm connect $net
+      } elseif {[$buffer_iterm isOutputSignal]} {
+        $buffer_iterm connect $output
+      }
+    }
+    $iterm connect $output
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %s/%s at %.1f ps" $name [$inst getName] [[$iterm getMTerm] getName] $slew]
+  }
+  puts "Buffered $count block input pins over $limit ps"
+}
+
+# A load pin still over its slew limit after the repair sits at the end of a long wire, which a driver of
+# any size does not make fast (a BUFx6f's 143 um in the middle channel gave 361 ps at SS). Such a wire gets a
+# buffer of master_name on one of its two L-shaped paths, at the point nearest to half-way that lies outside
+# every block.
+proc split_slow_nets {master_name report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no buffer master $master_name"
+  }
+  set halo [ord::microns_to_dbu 2.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set count 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "split_slow_nets: $pin_name has no driving cell, left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set place [wire_point_outside $x0 $y0 $x1 $y1 $boxes]
+    if {$place eq ""} {
+      puts "split_slow_nets: every point of both L-shaped paths to $pin_name lies in a block, left as it is"
+      continue
+    }
+    set name "slowbuf_[incr count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach buffer_iterm [$buffer getITerms] {
+      if {[$buffer_iterm isInputSignal]} {
+        $buffer_iterm connect $net
+      } elseif {[$buffer_iterm isOutputSignal]} {
+        $buffer_iterm connect $output
+      }
+    }
+    $iterm connect $output
+    $buffer setLocation [expr {round([lindex $place 0])}] [expr {round([lindex $place 1])}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %s, %.1f um from its driver, buffer at (%.2f, %.2f)" $name $pin_name \
+      [ord::dbu_to_microns $length] [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
+  }
+  puts "Split $count slow nets"
+}
+
+# The point nearest to half-way along the two L-shaped paths from (x0, y0) to (x1, y1), searched in 2 um
+# steps, that lies in none of boxes; empty if there is none.
+proc wire_point_outside {x0 y0 x1 y1 boxes} {
+  set width [expr {abs($x1 - $x0)}]
+  set height [expr {abs($y1 - $y0)}]
+  set length [expr {$width + $height}]
+  set dx [expr {$x1 >= $x0 ? 1 : -1}]
+  set dy [expr {$y1 >= $y0 ? 1 : -1}]
+  set step [ord::microns_to_dbu 2.0]
+  for {set k 0} {$k * $step <= $length / 2} {incr k} {
+    foreach distance [list [expr {$length / 2 - $k * $step}] [expr {$length / 2 + $k * $step}]] {
+      set points [list \
+        [list [expr {$x0 + $dx * min($distance, $width)}] [expr {$y0 + $dy * max(0, $distance - $width)}]] \
+        [list [expr {$x0 + $dx * max(0, $distance - $height)}] [expr {$y0 + $dy * min($distance, $height)}]]]
+      foreach point $points {
+        lassign $point x y
+        set inside 0
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          return [list [expr {round($x)}] [expr {round($y)}]]
+        }
+      }
+    }
+  }
+  return ""
 }

@@ -8,7 +8,11 @@ set_wire_estimates
 set_dont_use $kit_dont_use
 
 # CLOCK GATES
-split_clock_gates $cts_gate_sinks
+# A level may bound the half-perimeter of the registers behind one gate or level buffer (cts_sink_span, um).
+if {![info exists cts_sink_span]} {
+  set cts_sink_span 0
+}
+split_clock_gates $cts_gate_sinks $cts_sink_span
 resize_clock_gates $cts_gate_cell
 
 # TEST ENABLES
@@ -43,7 +47,7 @@ clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] -root_buf $c
   -buf_list $cts_buffers -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -no_insertion_delay -repair_clock_nets
 foreach net $root_nets {
-  level_clock_sinks $net $cts_root_buffer
+  level_clock_sinks $net $cts_root_buffer $cts_sink_span
 }
 hang_macro_clocks $sram_clocks
 foreach {pattern stages} $cts_late_gates {

@@ -121,6 +121,14 @@ if {[info exists eco_repair_blocks]} {
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -match_cell_footprint
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# A level may buffer the block input pins that its own wires drive slowly (eco_block_input_slew, ps) and
+# split the wires that stay over their slew limit (eco_slow_net_buffer); see flow/lib/route.tcl.
+if {[info exists eco_block_input_slew]} {
+  buffer_slow_block_inputs $eco_block_input_slew $eco_block_input_buffer
+}
+if {[info exists eco_slow_net_buffer]} {
+  split_slow_nets $eco_slow_net_buffer $reports/eco_slow_nets.txt
+}
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -match_cell_footprint} message]} {
   puts "eco_repair: hold repair stopped: $message"
 }
