@@ -857,6 +857,12 @@ rect-only and their width tables have no double width). Each branch is then dela
 ``BUFx12`` (about 25 ps) at a time, until its registers' mean arrival matches the latest branch. The structure is
 written in the top's clock settings, and the stage script stays generic.
 
+A clock gate or a level buffer drives its registers without a tree of its own, so its registers must lie close
+together: at the top each drives at most 16 registers within 50 um of half-perimeter, and a gate whose registers
+placement spreads further is copied once for each group. Without the bound the session table's gates drove
+registers over up to 143 um, and sign-off read 106.8 ps of clock-pin slew at TT (at most 60 ps; run record
+"Release runs: make signoff from a clean checkout").
+
 The figures above are from the clock-tree stage with placement parasitics. The measured insertion and skew after
 routing are in the run record "Clock structure", and the targets table of the README gives the run of record.
 

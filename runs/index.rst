@@ -320,6 +320,46 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - no router marker; deck not run
      - 100,926
+   * - release run 1, top signed off whole (sign-off's extracted parasitics)
+     - ``c3edb17``
+     - ``hhm_top``
+     - final, sign-off FAIL (clock-pin slew)
+     - +4.0
+     - 0
+     - +10.4
+     - 0
+     - 2
+     - 100,926
+   * - release run 2 (release 1.0), top signed off whole (sign-off's extracted parasitics)
+     - ``49576d7``
+     - ``hhm_top``
+     - final, sign-off OPEN (ir, drc, electrical)
+     - +1.1
+     - 0
+     - +8.7
+     - 0
+     - 1
+     - 100,926
+   * - release run 2 (release 1.0), row (sign-off)
+     - ``49576d7``
+     - ``sketch_row``
+     - final, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 14,883
+   * - release run 2 (release 1.0), cache (sign-off)
+     - ``49576d7``
+     - ``flow_cache``
+     - final, SIGNOFF PASS
+     - +7.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,472
 
 Records:
 
@@ -366,3 +406,6 @@ Records:
   ECO route's three failures and their handling, and the clock spread inside each partition
 * ``2026-12-24-top-ir-power-model.rst``: the top IR check's own-cell case, which drew the AO cells' default power
   that the solver adds to the given powers, and the check at the workload's power of the top's sign-off run
+* ``2026-12-24-release-runs.rst``: two runs of ``make signoff`` from a clean checkout, the first one's clock-pin
+  slew, flat setup and slew misses traced and fixed, the second one (release 1.0) with every figure, the flat
+  checks on an edited copy of good inputs, and what stays open

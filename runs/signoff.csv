@@ -11,23 +11,40 @@ flow_cache,setup_slack_ns,0.007373
 flow_cache,synth_cells,19846
 flow_cache,timed_endpoints,12986
 flow_cache,wire_length_um,253121
-hhm_top,bench_cycles,18898
+hhm_top,bench_cycles,22302
 hhm_top,bench_descriptors_per_cycle,1
 hhm_top,bench_mirror_latency_cycles,8
-hhm_top,cell_area_um2,4047.1
+hhm_top,cell_area_um2,4281.62
 hhm_top,core_area_um2,98033.6
 hhm_top,descriptors_per_ns,1.06045
 hhm_top,die_area_um2,100926
 hhm_top,excepted_endpoints,320
 hhm_top,exceptions,11
-hhm_top,hold_slack_ns,0.00483
+hhm_top,hold_slack_ns,0.008729
 hhm_top,max_delays_ns,0.943
 hhm_top,period_ns,0.943
-hhm_top,power_mw,713.737
-hhm_top,setup_slack_ns,0.01337
-hhm_top,synth_cells,16174
-hhm_top,timed_endpoints,18187
-hhm_top,wire_length_um,516144
+hhm_top,power_mw,709.721
+hhm_top,setup_slack_ns,0.001085
+hhm_top,synth_cells,16259
+hhm_top,timed_endpoints,18565
+hhm_top,wire_length_um,604131
+hhm_top_eco,bench_cycles,22302
+hhm_top_eco,bench_descriptors_per_cycle,1
+hhm_top_eco,bench_mirror_latency_cycles,8
+hhm_top_eco,cell_area_um2,4282.58
+hhm_top_eco,core_area_um2,98033.6
+hhm_top_eco,descriptors_per_ns,1.06045
+hhm_top_eco,die_area_um2,100926
+hhm_top_eco,excepted_endpoints,320
+hhm_top_eco,exceptions,11
+hhm_top_eco,hold_slack_ns,0.008751
+hhm_top_eco,max_delays_ns,0.943
+hhm_top_eco,period_ns,0.943
+hhm_top_eco,power_mw,710.219
+hhm_top_eco,setup_slack_ns,0.00117
+hhm_top_eco,synth_cells,16259
+hhm_top_eco,timed_endpoints,18565
+hhm_top_eco,wire_length_um,604123
 sketch_row,cell_area_um2,3382.72
 sketch_row,core_area_um2,13814.8
 sketch_row,die_area_um2,14883.3
@@ -40,15 +57,15 @@ sketch_row,setup_slack_ns,0.014932
 sketch_row,synth_cells,22183
 sketch_row,timed_endpoints,11272
 sketch_row,wire_length_um,253668
-sketch_row_eco,cell_area_um2,3422.7
+sketch_row_eco,cell_area_um2,3424.24
 sketch_row_eco,core_area_um2,13814.8
 sketch_row_eco,die_area_um2,14883.3
 sketch_row_eco,excepted_endpoints,0
 sketch_row_eco,exceptions,2
-sketch_row_eco,hold_slack_ns,0.005476
+sketch_row_eco,hold_slack_ns,0.005452
 sketch_row_eco,period_ns,0.943
-sketch_row_eco,power_mw,153.136
-sketch_row_eco,setup_slack_ns,-0.008508
+sketch_row_eco,power_mw,153.159
+sketch_row_eco,setup_slack_ns,0.003421
 sketch_row_eco,synth_cells,22283
 sketch_row_eco,timed_endpoints,11272
-sketch_row_eco,wire_length_um,255745
+sketch_row_eco,wire_length_um,256429

@@ -12,20 +12,16 @@ The block has three levels: four hardened `sketch_row` partitions (16 two-port 1
 
 ![Placed top level](runs/hhm_top_place.png)
 
-The design is **not signed off**. Both partitions are: `sketch_row` and `flow_cache` each end SIGNOFF PASS (29
-passed) in a whole `signoff run`, rebuilt from an empty build folder (run record "Partitions rebuilt on an empty
-build folder"), with every figure equal to their recorded runs of `d86f381`. The top is not. Its last whole sign-off
-(route of `ecbe3b4`, flow of `d2d2f00`, run record "Top sign-off on the spacing-only trunk route") ends SIGNOFF FAIL
-on a setup path of the descriptor counter (-5.0 ps at SS, registered since), one slew, the grid (fixed since), one
-DRC marker and IR. The next build of the top (`18307d4`) routed with no marker and met setup at SS on extracted
-parasitics, but its ECO stage and sign-off did not finish. In this run the top was rebuilt through global route on three grids meant for its IR drop. Denser M7 straps sent
-the buses round the partitions and missed setup at SS by 181 to 265 ps; the grid of the flow now (M8 and M9 at
-10.8 um) ends its global route at -1.8 ps as before (run record "Top grid: the own cells' drop and the partitions'
-feed"). On that grid the top's detailed route ends with no marker in 33 minutes at eight threads, at +4.0 ps of
-setup at SS and -0.6 ps of hold at FF on extracted parasitics before its ECO repair, and its ECO stage and final
-stage end with no marker (`make check-top-ir` on that final database: 4.19% on VDD, 3.28% on VSS, open); its
-sign-off has not run. The ECO row ends SIGNOFF OPEN (29 passed, equivalence open on the key hash). Each miss stands under
-"Open items" and in `signoff/pending`.
+The design is **not signed off**. Release 1.0 is the commit tagged `v1.0`; its figures come from one `make signoff`
+from a clean checkout of `49576d7` (the release run; the commits after it change documents, `signoff/pending`,
+`runs/` and two helper scripts that neither the build nor the run reads), described under "Release 1.0" below. In
+that run both partitions end SIGNOFF PASS (27 passed each), and the top ends SIGNOFF OPEN (25 passed): its IR row
+(sign-off's model of the partitions, a `tool:` row; the project's own check stands in and passes), one DRC marker
+at a clock gate's pin and two slews over 320 ps stay open. The ECO row ends SIGNOFF OPEN on equivalence, and the
+ECO top SIGNOFF FAIL on the base top's open items, for which `signoff/pending` had no rows under its name in that
+run. The flat clock tree misses its skew limit at SS (121.1 ps, at most 100), and the flat timing misses setup at
+SS by 15.8 ps on two paths into the cache. Each miss stands under "Open items" and, for the sign-off checks, in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -42,20 +38,20 @@ estimates.
 | placed setup WNS at SS, sketch_row | no worse than -47 ps (5% of the period) | +17.9 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, flow_cache | no worse than -47 ps | +59.7 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, hhm_top | no worse than -47 ps | -1.0 ps with scan, on the routed row's views | runs/2026-12-21-top-placement.rst, `b08ea90` |
-| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +14.9 / +9.3 ps, flow_cache +7.4 / +10.6 ps (flow `d86f381`, and the same in the rebuild of `46180f2`); hhm_top -5.0 / +11.4 ps (`d2d2f00`, descriptor counter, since registered) (setup / hold) | run records "Partitions signed off", "Top sign-off on the spacing-only trunk route" |
-| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup -5.0 ps at SS (the descriptor counter), hold +9.3 ps at FF; every other item passes (`d2d2f00`) | run record "Top sign-off on the spacing-only trunk route" |
+| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +14.9 / +9.3 ps, flow_cache +7.4 / +10.6 ps, hhm_top +1.1 / +8.7 ps, sketch_row_eco +3.4 / +5.5 ps (setup at SS / hold at FF; release run of `49576d7`) | run record "Release runs: make signoff from a clean checkout", `runs/signoff.csv` |
+| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup -15.8 ps at SS in function mode (two endpoints into the cache), hold +8.7 ps at FF; every other item passes (release run of `49576d7`) | run record "Release runs: make signoff from a clean checkout" |
 | synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 21,460 first, 22,183 now (registered key switch) | run record "Partitions signed off" |
 | synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,846 at STASH_DEPTH 17 | run record "Partitions signed off" |
 | synthesised cells, hhm_top own logic | estimate 13,000, planned 26,000 | 15,846 | runs/2026-12-21-top-placement.rst |
 | starting utilization | sketch_row 52%, flow_cache 54% | 53.1% (missed, frozen outline), 53.9% (`checks/targets`, `d86f381`) | run record "Partitions signed off" |
 | top aspect and channels | 2:1, channels at most 12 um | 2.000:1, channels 10.76 to 11.54 um (`checks/targets`) | runs/2026-12-21-top-placement.rst |
-| SLVT share | at most 25% of cells | row 0.7%, cache 0.6% of the final cells (`checks/targets` on the final databases, `d86f381`); top 1.7% after the clock tree (`d5808fb`) | run record "Partitions signed off" |
+| SLVT share | at most 25% of cells | row 0.7%, cache 0.6%, top 3.3% of the final cells (`checks/targets` on the final databases, release run of `49576d7`) | run record "Release runs: make signoff from a clean checkout" |
 | mutants | 26 of 30, 14 of 20 at every level | top 26 and 16 (`8f7be2a`, one equivalent survivor argued), row 28 and 19, cache 30 and 17 | runs/2026-12-21-mutants.rst, run record "Top: descriptor event register and the decision enables" |
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 99.0% of branches over the 46 runs of every bench, the ECO's included (`f4bd976`) | `checks/coverage`, run record "Top: descriptor event register and the decision enables" |
-| routing | no overflow, no router violation | 0 and 0 at every level | run record "Top closure and second partition pass", `d5808fb` |
-| DRC | none | row 0, cache 0 (`d86f381`); top 1 (V1.S.2 at a clock gate's pin, open, `d2d2f00`) | `runs/signoff.csv`, run record "Top sign-off on the spacing-only trunk route" |
-| IR drop | 1% in each partition, 2% at the top | row 0.42%, cache 0.33% (`d86f381`); top 10.55% in sign-off 1.6d (open, `d2d2f00`), of which sign-off's point model of the partitions is most; `make check-top-ir` on the current grid's final database (`4e40782`): top 4.19% on VDD and 3.28% on VSS, of which the partitions 0.44%, open | run record "Top grid: the own cells' drop and the partitions' feed" |
-| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 450.9 ps and 125.6 ps at SS, 283.4 ps and 78.1 ps at FF (`d2d2f00`; skew at SS open) | run records "Clock structure", "Top sign-off on the spacing-only trunk route" |
+| routing | no overflow, no router violation | 0 and 0 at every level (release run of `49576d7`) | run record "Release runs: make signoff from a clean checkout" |
+| DRC | none | row 0, cache 0; top 1 (V1.S.2 at a clock gate's pin, open) (release run of `49576d7`) | `runs/signoff.csv`, run record "Release runs: make signoff from a clean checkout" |
+| IR drop | 1% in each partition, 2% at the top, 3% on a rail | row 0.431%, cache 0.328%; top 7.06% in sign-off 1.6d (open, a `tool:` row: its point model of the partitions); `make check-top-ir`, which stands in: top 1.206% on VDD and 0.387% on VSS, 1.637% and 0.818% with the row (release run of `49576d7`) | run records "Top IR check: the own cells at the workload's power", "Release runs: make signoff from a clean checkout" |
+| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 452.2 ps and 121.1 ps at SS (skew open), 283.8 ps and 77.7 ps at FF; clock-pin slew at most 34.3 ps at TT at the top (at most 60) (release run of `49576d7`) | run records "Clock structure", "Release runs: make signoff from a clean checkout" |
 
 ## Using the repository
 
@@ -89,8 +85,7 @@ Other targets: `make final` (every level to GDS), `make final-LEVEL`, `make plac
 `make test-model`, `make bench`, `make check-floorplan LEVEL=...`, `make check-scan-shift LEVEL=...`,
 `make check-four-state`, `make check-top-ir` (the top's IR share on both rails with the partitions' power over their
 M6-M7 arrays, at most 2%, and at most 3% with the worst partition's), `make handoff` (the hand-off views of the base
-design and the ECO in `build/handoff/`; it stops on the first missing view, and so far only the partitions' views
-exist), `make check-eco-changes` (instances the ECO row changes, under 5%), `make eco-sources` (the ECO's patched
+design and the ECO in `build/handoff/`; it stops on the first missing view), `make check-eco-changes` (instances the ECO row changes, under 5%), `make eco-sources` (the ECO's patched
 sources in `build/eco/src`), `make abstract-sketch_row_eco` (the ECO row's LEF and Liberty views, under the row's
 name), `make eco-hhm_top_eco` (the aging ECO of the signed-off top: the ECO row's abstract under all four rows, a
 repair held to the paths through the rows' pins, a reroute of the changed nets, the final stage and the GDS). Stages keep their databases in `build/LEVEL/` and rerun only when the content of one of
@@ -124,61 +119,79 @@ join the limits:
 The flow holds each partition's core at this size (`frozen_core` in its setup) and lets the utilization follow the
 netlist, under a ceiling.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its results come from one `SIGNOFF_FLAGS=--record make signoff` in a fresh clone of
+`49576d7` with an empty `build/` folder (15:11 to 19:05, run record "Release runs: make signoff from a clean
+checkout"). The commits from `49576d7` to the tag change documents, `signoff/pending`, `runs/` and two helper
+scripts that neither the build nor the run reads (`checks/bad_inputs/scale_spef_caps.py`,
+`flow/scripts/render_gds.py`); `runs/signoff.csv` is the run's own record. An earlier clean run of `c3edb17` (same
+partitions, the top before the clock and transition fixes) is in the same run record.
+
+![Top level of release 1.0 (final GDS)](runs/hhm_top_release_gds.png)
+
+Signed off (SIGNOFF PASS in the release run): `sketch_row` and `flow_cache`, each 27 passed (lock and record not
+applicable in a clone without the lock folder; the lock check passes in CI).
+
+Not signed off:
+
+* `hhm_top`: SIGNOFF OPEN, 25 passed; setup +1.1 ps at SS, hold +8.7 ps at FF, clock-pin slew 34.3 ps at TT (at
+  most 60), port skew 30.3 ps, power 709.7 mW. Open: ir (`tool:` row, 7.06% on VDD and 6.95% on VSS in sign-off's
+  point model of the partitions; `make check-top-ir` stands in and passes with 1.206% on VDD and 0.387% on VSS,
+  1.637% and 0.818% with the row's 0.431%), drc (one V1.S.2 marker at a clock gate's `CLK` pin) and electrical
+  (two wires at 369.4 ps and 337.1 ps at SS, at most 320).
+* `sketch_row_eco`: SIGNOFF OPEN, 27 passed; equivalence leaves the untouched key hash's 95 registers undecided.
+  Setup +3.4 ps at SS, hold +5.5 ps at FF; the ECO changes 1.859% of the row's instances.
+* `hhm_top_eco`: SIGNOFF FAIL, 25 passed; failed on ir, drc and electrical (the base top's items, one slew of the
+  two left after its repair of three cells), which had no pending rows under this level's name in the run (added
+  since), and open on levels (the ECO row's verdict). Setup +1.2 ps at SS, hold +8.8 ps at FF.
+* Flat clock tree (own check): insertion 452.2 ps at SS and 283.8 ps at FF (at most 590), skew 121.1 ps at SS (at
+  most 100, missed) and 77.7 ps at FF.
+* Flat timing (own check): setup -15.8 ps at SS in function mode over two endpoints into the cache's lookup key;
+  hold and every other mode and corner pass (hold +8.7 ps at FF). On the ECO design: setup -8.1 ps at SS on the same cache
+  path, every other item passes (hold +5.5 ps at FF); its flat clock tree misses as the base (121.1 ps at SS).
+* Floorplan and scan, targets (open on the row's utilization and the top's IR rows), scan shift of every chain,
+  the top IR check, the ECO's change count and both hand-off view sets pass.
+
 ## Open items
 
-Each stands in `signoff/pending` with its figure, and the run records give the causes. The partitions' figures are
-from the sign-off runs of the flow of `d86f381`, which their rebuild with the flow of `46180f2` repeated exactly, the
-top's from its sign-off run on the flow of `d2d2f00`.
+Each stands in `signoff/pending` (the sign-off checks and targets) or here (the own checks), with its figure from
+the release run of `49576d7` unless it says otherwise; the run records give the causes.
 
 * `sketch_row` starting utilization: 53.14% at floorplan against 52% +-0.5. The locked die-area goal holds the outline,
   and the RTL change after freeze added 1,233 cells, so both can't hold.
-* `hhm_top`: not signed off. The route of `ecbe3b4` (spacing-only trunk rule), finished with the flow of
-  `d2d2f00`, ends SIGNOFF FAIL (run record "Top sign-off on the spacing-only trunk route"). Its setup miss (-5.0 ps
-  at SS) is the descriptor counter, whose event is registered since `8f7be2a`; with the decision enables beside the
-  middle channel's mouth (`18307d4`) the next build's global route ends without overflow at -1.8 ps at SS, and its
-  detailed route with no marker, at +3.8 ps of setup at SS and -0.8 ps of hold at FF on extracted parasitics, with
-  14 slews over 320 ps. The current flow (grid of `4e40782`) reaches the same global route and a detailed route
-  with no marker (1,993 s at eight threads), +4.0 ps at SS and -0.6 ps of hold at FF before the ECO repair (284
-  cells, 555 nets to route again), and an ECO route and final stage with no marker; its sign-off, flat checks and
-ECO top have not run.
-* `hhm_top` grid: the 291 buffers at the cache's west pins had their supply pins on no net, because
-  `global_connect` skips dont-touch cells. The final stage ties them since `42ed213` (grid then passes).
-* `hhm_top` electrical: slew 331.8 ps at SS on one wire buffer's 145 um net in the middle channel, which the ECO
-  repair left as it was. Extraction reads up to 68% more slew than the global-route parasitics on the west logic's
-  long nets, so the top needs its ECO repair; the gap has not been traced.
-* `hhm_top` ir: a `tool:` row (sign-off 1.6d, 10.55% on VDD and 10.22% on VSS at `u_row3`'s centre node on the
-  final database of `d2d2f00`; not tried again in this run, whose top final database came too late for a sign-off
-  run, and the command's version is unchanged). Sign-off's analysis puts each partition's whole power at one node at
-  its centre. `make check-top-ir` stands in for it on both rails. On the global-route database of the current grid
-  (M8 and M9 at 10.8 um) the partitions' share is 0.43% (1.73% before), and the top's share is 4.35% on VDD and
-  3.32% on VSS, 4.78% and 3.75% with the row's 0.43% (4.19% and 3.28% on the final database), nearly all the top's
-  own cells at the query read logic in the
-  south-west corner. Denser M5 or M7 straps cut the drop in trials but cost the buses their routes (run record "Top
-  grid: the own cells' drop and the partitions' feed"); the fix is not found.
-* `hhm_top` drc: one V1.S.2 marker at (400.95, 64.97): the router's access via on a clock gate's `CLK` pin
-  (`ICGx8DC_ASAP7_75t_L`) stands 20.6 nm corner to corner from the cut that the pin itself carries, a rule that the
-  technology LEF does not give the router. The pin access fix is not written.
-* Flat clock tree (`checks/clock_tree`, own check): insertion 450.9 ps at SS (passes), skew 125.6 ps at SS (at most
-  100), 78.1 ps at FF (`d2d2f00`). Each row spreads 69 ps inside and the top's earliest groups arrive 56 ps before
-  the rows' mean. Measured alone on their final databases, the row's registers spread from 192.0 to 260.9 ps (5th to
-  95th percentile 203.4 to 237.7 ps) and the cache's from 160.9 to 224.1 ps, each tail a clock gate or level buffer
-  that the tree clocks early or late (run record "Partitions rebuilt on an empty build folder"); no fix was tried.
-* Own checks: `make signoff` flushes the chains of the final netlists (`STAGE=final`); both chains of a routed row
-  shifted right. The clock-tree and flat-timing checks have failed on a missing input and, on `d2d2f00`, on real
-  figures over their limits (skew 125.6 ps, setup -5.0 ps), but not yet on an edited copy of good inputs. The
+* `hhm_top` ir: a `tool:` row. Sign-off 1.6d puts each partition's whole power at one node at its centre (7.06% on
+  VDD and 6.95% on VSS, both at `u_row1`'s centre; 10.55% on `d2d2f00`'s top). `make check-top-ir` stands in on both
+  rails, with each partition's power over its M6-M7 via arrays and the top's own cells at the power of the top's
+  sign-off run, and passes: 1.206% on VDD and 0.387% on VSS for the top, 1.637% and 0.818% with the row's 0.431%
+  (run records "Top IR check: the own cells at the workload's power", "Release runs: make signoff from a clean
+  checkout"). The targets check reads sign-off's figure, so its two IR rows stay open too.
+* `hhm_top` drc: one V1.S.2 marker at (430.98, 68.75), at the `CLK` pin of an `ICGx8DC_ASAP7_75t_L` clock gate: the
+  router's access via stands closer than 23 nm corner to corner to the cut that the pin itself carries, a rule that
+  the technology LEF does not give the router. The pin access fix is not written.
+* `hhm_top` electrical: two wires over 320 ps at every corner, `wire17832/A` (369.4 ps at SS, 207 um along the
+  south channel) and `pinbuf_3/A` (337.1 ps, 150 um along the north edge to the buffer at a row's configuration
+  pin). Neither was over its limit when the ECO repair ran, which split every wire still over it; both became so
+  in the ECO route after it.
+* Flat timing (`checks/flat_timing`, own check): setup -15.8 ps at SS in function mode, from `op_key[160]_reg` to
+  the cache's `input_key[160]_reg`, and -2.8 ps on bit 194; the top alone meets them (+1.1 ps is its worst). A
+  partition's timing view is written with no driving cell at its inputs (the abstract stage drops every
+  `set_driving_cell`, because the timing model counts the clock port's driver into every arc), so its input setup
+  leaves out the top driver's resistance through the partition's own input wire and the slope at the pin. The
+  top's buffers at slow partition inputs closed the row input that the first release run missed (-7.7 ps, 269 ps
+  at the pin); the cache's lookup key bits, already behind a `BUFx4f` at the pin, are 17 ps later than the view.
+  The fix (views written with the inputs' driving cell kept, or the gap budgeted in the top's repair) is not made.
+* Flat clock tree (`checks/clock_tree`, own check): skew 121.1 ps at SS (at most 100), 77.7 ps at FF; insertion
+  452.2 ps at SS. The top's own sinks arrive from 331.2 to 413.3 ps and the rows' from 370.6 to 452.2 ps; each row
+  spreads 69 ps inside, each tail a clock gate or level buffer that the row's tree clocks early or late (run record
+  "Partitions rebuilt on an empty build folder"). No fix was tried.
+* The aging ECO: the ECO row's equivalence leaves the untouched key hash's 95 registers undecided (`sketch_row_eco`
+  SIGNOFF OPEN, the project's own comparison proves them, run record "Row ECO at the count select"). The ECO top
+  carries the base top's layout and so its open items; `signoff/pending` has its rows under `hhm_top_eco` since the
+  release run, which had none and so read FAIL where the base reads OPEN.
+* Own checks: the flat clock-tree and flat timing checks have failed on an edited copy of good inputs, on missing
+  inputs and on real figures over their limits (run record "Release runs: make signoff from a clean checkout"). The
   coverage bar is met by most single top-bench runs (run record "Own checks on bad inputs").
-* The aging ECO has its specification, review, RTL and bench patches, configurations, passing benches, the change
-  count (`checks/eco_changes`, run record "ECO change count on the row") and a scripted database ECO
-  (`make eco-sketch_row_eco`). The ECO now patches at the count select (run record "Row ECO at the count select"):
-  it is proved against the ECO netlist at every endpoint, routes without markers and changes 1.859% of the row's
-  instances. With the patch's own cells sized for their loads and its busiest register inputs buffered, setup meets
-  at SS by 3.4 ps at sign-off. Equivalence still leaves the untouched key hash's 96 registers undecided, so the ECO
-  row's sign-off stays open on equiv; rebuilt on the rebuilt row (flow of `46180f2`) it ends SIGNOFF OPEN with 29
-  passed, setup +3.4 ps, hold +5.5 ps and 95 registers undecided, and changes 1.859% of the row's instances. The top's ECO level (`make eco-hhm_top_eco`) and `make handoff-eco` have
-  been run only on a stand-in top (the route of `ecbe3b4` finished with the flow of `d2d2f00`, old descriptor
-  event), where the rows' paths met by 43.1 ps of setup and 27.9 ps of hold and the repair changed nothing; its
-  sign-off on that stand-in had not ended. There is no signed-off ECO row, ECO top, hand-off view set or release
-  yet.
 * The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
   epoch advance (the status register shows it), and an eviction chain that reaches eight moves loses its last entry
   until that flow crosses the threshold again.
