@@ -360,6 +360,16 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - 0
      - 10,472
+   * - attempt: views over the input transition and a second ECO round, top (sign-off's extracted parasitics)
+     - ``60958d4`` (branch ``views-over-transition``)
+     - ``hhm_top``
+     - final, SIGNOFF FAIL (slack, crossings, electrical's stale row; open ir, drc)
+     - -15.0
+     - -49.0
+     - +7.8
+     - 0
+     - 1
+     - 100,926
 
 Records:
 
@@ -409,3 +419,7 @@ Records:
 * ``2026-12-24-release-runs.rst``: two runs of ``make signoff`` from a clean checkout, the first one's clock-pin
   slew, flat setup and slew misses traced and fixed, the second one (release 1.0) with every figure, the flat
   checks on an edited copy of good inputs, and what stays open
+* ``2026-12-24-view-transitions.rst``: the partitions' views against the input transition and their merge into
+  tables, the slews that the top's ECO route made and a second ECO round, the V1 corners at the clock gates and
+  their fix, the clock estimate against the routed top, and one ``make signoff`` of the first two fixes from a
+  clean checkout, which missed setup at the rows' reset input (an attempt, on branches)

@@ -23,6 +23,13 @@ run. The flat clock tree misses its skew limit at SS (121.1 ps, at most 100), an
 SS by 15.8 ps on two paths into the cache. Each miss stands under "Open items" and, for the sign-off checks, in
 `signoff/pending`.
 
+Work after release 1.0 that is not on the main line: the partitions' timing views as tables over the input
+transition and a second ECO round at the top (branch `views-over-transition`), and the V1 corner fix of the ECO
+route (branch `cut-corners`). One `make signoff` from a clean checkout of the first missed setup at the top (-15.0
+ps at SS at the rows' reset input, against views that now read that input's transition) and failed crossings on a
+scan stitch, so neither is merged; run record "Views over the input transition, a second ECO round and V1 corners:
+an attempt". The main line builds release 1.0 as it was.
+
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (each names its commit). Placed timing is at the SS corner with
@@ -167,12 +174,16 @@ the release run of `49576d7` unless it says otherwise; the run records give the 
   (run records "Top IR check: the own cells at the workload's power", "Release runs: make signoff from a clean
   checkout"). The targets check reads sign-off's figure, so its two IR rows stay open too.
 * `hhm_top` drc: one V1.S.2 marker at (430.98, 68.75), at the `CLK` pin of an `ICGx8DC_ASAP7_75t_L` clock gate: the
-  router's access via stands closer than 23 nm corner to corner to the cut that the pin itself carries, a rule that
-  the technology LEF does not give the router. The pin access fix is not written.
+  router's access via stands 20.6 nm corner to corner from the cut that the pin itself carries (at most 23), a rule
+  that the technology LEF does not give the router. The fix, on branch `cut-corners` and not yet in a run of the
+  whole flow: the ECO route blocks each such via and routes its net again. Its search finds exactly the three
+  markers of both release runs and none in the partitions, and on a copy of the release top it rerouted the one
+  net with no router violation and no such via left (the deck was not run on that copy).
 * `hhm_top` electrical: two wires over 320 ps at every corner, `wire17832/A` (369.4 ps at SS, 207 um along the
   south channel) and `pinbuf_3/A` (337.1 ps, 150 um along the north edge to the buffer at a row's configuration
   pin). Neither was over its limit when the ECO repair ran, which split every wire still over it; both became so
-  in the ECO route after it.
+  in the ECO route after it. The second ECO round on branch `views-over-transition` reads the routed nets again:
+  in the attempt's run the final top had no slew over its limit.
 * Flat timing (`checks/flat_timing`, own check): setup -15.8 ps at SS in function mode, from `op_key[160]_reg` to
   the cache's `input_key[160]_reg`, and -2.8 ps on bit 194; the top alone meets them (+1.1 ps is its worst). A
   partition's timing view is written with no driving cell at its inputs (the abstract stage drops every
@@ -180,11 +191,25 @@ the release run of `49576d7` unless it says otherwise; the run records give the 
   leaves out the top driver's resistance through the partition's own input wire and the slope at the pin. The
   top's buffers at slow partition inputs closed the row input that the first release run missed (-7.7 ps, 269 ps
   at the pin); the cache's lookup key bits, already behind a `BUFx4f` at the pin, are 17 ps later than the view.
-  The fix (views written with the inputs' driving cell kept, or the gap budgeted in the top's repair) is not made.
+  Written at set input transitions, the cache's view moves by 17 ps of setup at 50 ps and 47 ps at 200 ps; a view
+  merged into tables over the transition reads the path at -4.3 ps on the release top, and about 11.5 ps of the
+  miss stays unexplained. The tables are on branch `views-over-transition`; in the attempt's run the cache's inputs passed flat, and the rows' reset
+  fan-out missed by 35.0 ps instead (below).
 * Flat clock tree (`checks/clock_tree`, own check): skew 121.1 ps at SS (at most 100), 77.7 ps at FF; insertion
   452.2 ps at SS. The top's own sinks arrive from 331.2 to 413.3 ps and the rows' from 370.6 to 452.2 ps; each row
   spreads 69 ps inside, each tail a clock gate or level buffer that the row's tree clocks early or late (run record
-  "Partitions rebuilt on an empty build folder"). No fix was tried.
+  "Partitions rebuilt on an empty build folder"). No fix was tried. The clock-tree stage balances the branches on
+  placement parasitics, which overstate the top's own groups by 80 to 97 ps and the rows' branches by 53 to 68 ps
+  against the routed top, and the east group alone spreads 82 ps (run record "Views over the input transition, a
+  second ECO round and V1 corners: an attempt").
+* Found in the attempt on branch `views-over-transition` (run record "Views over the input transition, a second
+  ECO round and V1 corners: an attempt"), not on the main line's build: the rows' reset input `rst_n` asks 184 to
+  234 ps of setup, more the slower its transition, and the top brings the core reset across the die to it (-15.0
+  ps at the pin in the top's sign-off, -35.0 ps flat into the rows' reset fan-out); the scan stitch, which follows
+  the placement, put the APB ready synchroniser's first stage before a change of clock domain, where the lock-up
+  latch hangs on it (sign-off's crossings check fails); about 11.5 ps of the cache input's flat miss is not
+  explained by the views, and the release views' clock-to-output figures are 11.7 ps later than a session that
+  reads the abstract stage's SPEF alone writes. None of these is fixed.
 * The aging ECO: the ECO row's equivalence leaves the untouched key hash's 95 registers undecided (`sketch_row_eco`
   SIGNOFF OPEN, the project's own comparison proves them, run record "Row ECO at the count select"). The ECO top
   carries the base top's layout and so its open items; `signoff/pending` has its rows under `hhm_top_eco` since the
