@@ -133,8 +133,9 @@ The run from a clean checkout (``60958d4``)
 
 ``SIGNOFF_FLAGS=--record make signoff`` in a fresh clone of ``60958d4`` with an empty build folder, at the flow's
 pinned thread counts, started at 20:10. Its ``runs/signoff.csv`` was not taken into the main line, since the
-flow is not. The figures below are from its sign-off reports and own-check outputs, read at 23:40 while the ECO
-top's sign-off and the last own checks were still running; those are not recorded here.
+flow is not. The figures below are from its sign-off reports and own-check outputs. It ended at 00:07 (3 h 57 min),
+21 passed and 6 failed: the sign-off of ``hhm_top`` and ``hhm_top_eco``, and the flat clock tree and flat timing
+of both designs.
 
 The partitions' layout took 3,216 s (the first half beside a partial copy of this run on the same machine, which
 was stopped). Their databases are those of release 1.0 (the partitions' flow is unchanged; only their views are
@@ -184,6 +185,14 @@ one slew (``wire11826/A``, 329.3 ps), buffered it (four cells, seven nets, 1,732
 
    The attempt's top, final GDS with the partitions (``$PYTHON_EXE flow/scripts/render_gds.py
    build/hhm_top/final.gds $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp``, in the run's clone).
+
+The ECO design of the same run: the ECO row's layout (1,720 s) and sign-off repeat release 1.0; the ECO top
+(1,871 s) ends SIGNOFF FAIL, 23 passed, on the base top's items (setup -28.7 ps at SS on ``u_row0/rst_n``, 4
+endpoints, -76.5 ps in all; hold +7.8 ps at FF; crossings; the stale electrical row) and open on ir, drc and
+levels. Its flat timing misses setup by 49.3 ps at SS over 314 endpoints on the same reset fan-out (hold +5.5 ps
+at FF), its flat clock tree has 116.0 ps of skew at SS and 85.7 ps at FF. The top IR check passes on both designs
+(VDD 1.206%, 1.637% with the row; VSS 0.377%, 0.808%), as do the ECO change count (1.859%) and both hand-off sets
+(32 views each).
 
 What the attempt shows:
 
