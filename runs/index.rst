@@ -370,6 +370,16 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - 1
      - 100,926
+   * - reset beside the rows, chains off synchronisers, late query-key gates, top (global route's parasitics)
+     - ``7ba7c2d`` (branch ``closure2``)
+     - ``hhm_top``
+     - global route; detailed route stopped on one short
+     - -170.1
+     - -657.4
+     - +10.1
+     - 0
+     - not run
+     - 100,926
 
 Records:
 
@@ -423,3 +433,7 @@ Records:
   tables, the slews that the top's ECO route made and a second ECO round, the V1 corners at the clock gates and
   their fix, the clock estimate against the routed top, and one ``make signoff`` of the first two fixes from a
   clean checkout, which missed setup at the rows' reset input (an attempt, on branches)
+* ``2026-12-25-reset-placement.rst``: the rows' reset input, the scan stitch at a synchroniser and the query key's
+  clock gate enables read to their causes, the core reset placed at the rows' pins, chains that end a domain's run
+  off a first stage, late query-key gates, and one ``make signoff`` from a clean checkout whose top stopped in
+  detailed route on one short (an attempt, on a branch)

@@ -24,11 +24,16 @@ SS by 15.8 ps on two paths into the cache. Each miss stands under "Open items" a
 `signoff/pending`.
 
 Work after release 1.0 that is not on the main line: the partitions' timing views as tables over the input
-transition and a second ECO round at the top (branch `views-over-transition`), and the V1 corner fix of the ECO
-route (branch `cut-corners`). One `make signoff` from a clean checkout of the first missed setup at the top (-15.0
-ps at SS at the rows' reset input, against views that now read that input's transition) and failed crossings on a
-scan stitch, so neither is merged; run record "Views over the input transition, a second ECO round and V1 corners:
-an attempt". The main line builds release 1.0 as it was.
+transition and a second ECO round at the top (branch `views-over-transition`), the V1 corner fix of the ECO
+route (branch `cut-corners`), and on top of both the core reset's synchroniser placed at the rows' reset pins, scan
+chains whose domain runs never end on a synchroniser's first stage, and the query key's clock gates one buffer late
+(branch `closure2`, `7ba7c2d`; `1b05cd8` takes the late gates out again). One `make signoff` from a clean checkout of `60958d4` missed setup at the top (-15.0
+ps at SS at the rows' reset input) and failed crossings on a scan stitch (run record "Views over the input
+transition, a second ECO round and V1 corners: an attempt"). One of `7ba7c2d` signed off both partitions again
+(SIGNOFF PASS, 27 passed each) and put the rows' reset inputs 348 ps inside their limit at placement, but its top
+stopped in detailed route on one short on M6, and its lookup key bus to the cache read -121.3 ps after the ECO
+repair in a continuation by hand (run record "Core reset beside the rows, chains off synchronisers and the query
+key's gates: a run of 7ba7c2d"). So none is merged, and the main line builds release 1.0 as it was.
 
 ## Targets and measured results
 
@@ -202,14 +207,24 @@ the release run of `49576d7` unless it says otherwise; the run records give the 
   placement parasitics, which overstate the top's own groups by 80 to 97 ps and the rows' branches by 53 to 68 ps
   against the routed top, and the east group alone spreads 82 ps (run record "Views over the input transition, a
   second ECO round and V1 corners: an attempt").
-* Found in the attempt on branch `views-over-transition` (run record "Views over the input transition, a second
-  ECO round and V1 corners: an attempt"), not on the main line's build: the rows' reset input `rst_n` asks 184 to
-  234 ps of setup, more the slower its transition, and the top brings the core reset across the die to it (-15.0
-  ps at the pin in the top's sign-off, -35.0 ps flat into the rows' reset fan-out); the scan stitch, which follows
-  the placement, put the APB ready synchroniser's first stage before a change of clock domain, where the lock-up
-  latch hangs on it (sign-off's crossings check fails); about 11.5 ps of the cache input's flat miss is not
-  explained by the views, and the release views' clock-to-output figures are 11.7 ps later than a session that
-  reads the abstract stage's SPEF alone writes. None of these is fixed.
+* Found in the attempts on branches `views-over-transition` and `closure2` (run records "Views over the input
+  transition, a second ECO round and V1 corners: an attempt" and "Core reset beside the rows, chains off
+  synchronisers and the query key's gates: a run of 7ba7c2d"), not on the main line's build:
+  * the rows' reset input `rst_n` asks 184 to 234 ps of setup, and the top brought the core reset 370 um across
+    the die to it (-15.0 ps at the pin, -35.0 ps flat); on `closure2` the synchroniser stands at the rows' pins
+    (+348 to +358 ps at placement), not yet read after routing;
+  * the scan stitch put the APB ready synchroniser's first stage before a lock-up latch (crossings fails); on
+    `closure2` no domain run ends on a first stage, and the crossings check has not run on it;
+  * the query key's clock gate enables cross the die from the register file's decode in one cycle (-11.2 ps at SS,
+    -47.8 ps at global route without the late gates); the late gates on `closure2` came with lookup key bits
+    131 and 244 ps worse at global route (the two bits read), 10 ps of it from the launch clock and the rest from the
+    repair's buffering, and `1b05cd8` takes them out;
+  * the middle channel is at full use along its length at global route, and the lookup key and op key bits to
+    the cache and the rows run through wire buffers with segments of 100 to 180 ps there (-121.3 ps after the ECO repair in `7ba7c2d`'s continuation);
+  * detailed route of `7ba7c2d`'s top ended on one short on M6 at `u_row2`'s west edge (`op_key[178]`), which
+    routing the net again did not clear, and the route stage has no way past such a marker;
+  * about 11.5 ps of the cache input's flat miss is not explained by the views, and the release views'
+    clock-to-output figures are 11.7 ps later than a session that reads the abstract stage's SPEF alone writes.
 * The aging ECO: the ECO row's equivalence leaves the untouched key hash's 95 registers undecided (`sketch_row_eco`
   SIGNOFF OPEN, the project's own comparison proves them, run record "Row ECO at the count select"). The ECO top
   carries the base top's layout and so its open items; `signoff/pending` has its rows under `hhm_top_eco` since the
