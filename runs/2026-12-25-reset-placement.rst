@@ -132,7 +132,9 @@ Two continuations ran by hand on that database, outside the run:
 * The database went on as the route stage's output in a copy of the build folder, through the top's ECO stages.
   The extracted route read -135.5 ps at SS before the ECO (``op_key[190]_reg`` to ``u_cache/lk_key[190]``; the
   attempt's -31.3 ps), and the ECO repair ended at -121.3 ps over 7 endpoints, all on the lookup key into the
-  cache and the op key into the rows. ECO_RESULT
+  cache and the op key into the rows. Its ECO route (906 nets without wires) went from 4,513 markers after the first pass to 29 at the tenth
+  iteration and stayed at 29 through the thirteenth, where the stage would go on to route every signal net again;
+  it was stopped there, at 05:01, since the rest could not end in the session.
 
 The lookup key bus
 ~~~~~~~~~~~~~~~~~~
