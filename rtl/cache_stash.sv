@@ -181,6 +181,8 @@ module cache_stash
                      & ~(lookup_read[1] & (drain_index1[8:7] == lookup_bank[1]));
 
   // DRAIN PIPELINE
+  // A drain whose entry dies at its read edge or at the edge after it ends there: it writes nothing and no longer
+  // holds the slot, which the epoch turn frees for the next promotion.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_read <= '0;
@@ -188,10 +190,10 @@ module cache_stash
       drain_reading <= 1'b0;
       drain_active <= 1'b0;
     end else begin
-      stage_read <= picked & {DEPTH{drain_issue}};
-      stage_decide <= stage_read;
-      drain_reading <= drain_issue;
-      drain_active <= drain_reading;
+      stage_read <= picked & {DEPTH{drain_issue}} & ~invalidate;
+      stage_decide <= stage_read & ~invalidate;
+      drain_reading <= drain_issue & ~|(picked & invalidate);
+      drain_active <= drain_reading & ~|(stage_read & invalidate);
     end
   end
 

@@ -39,7 +39,7 @@ module sketch_row (
   logic [ROW_KEY_BITS-1:0]  active_key;
   logic [ROW_KEY_BITS-1:0]  hash_key;               // key of the op in stage 2
   logic [ROW_KEY_BITS-1:0]  switch_key;             // shadow as it stood before the last edge
-  logic [1:0]               key_epoch;
+  logic                     key_pending;            // ep_epoch changed since the last switch
   logic                     key_switch;
   logic                     stage2_switch;
   logic                     restore_valid;          // a shadow word was written at the last edge
@@ -142,14 +142,16 @@ module sketch_row (
     assign switch_key[LOW +: WIDTH] = restore_valid && restore_word == w ? cfg_rdata[WIDTH-1:0] : value;
   end
 
-  // The first op of a new epoch takes the shadow key, so every op of one epoch hashes with one key.
-  assign key_switch = op_valid && ep_ready && op_epoch != key_epoch;
+  // The first op after a change of ep_epoch takes the shadow key, so every op of one epoch hashes with one key. The
+  // change is kept in a flag until that op, because the 2-bit epoch repeats after four advances without an op. An op
+  // is at the pins with ep_epoch of its own epoch, so an op in the cycle of the change takes the switch itself.
+  assign key_switch = op_valid && ep_ready && (key_pending || epoch_change);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_epoch <= 2'd0;
-    end else if (key_switch) begin
-      key_epoch <= op_epoch;
+      key_pending <= 1'b0;
+    end else begin
+      key_pending <= (key_pending || epoch_change) && !key_switch;
     end
   end
 

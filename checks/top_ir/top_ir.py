@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 ESTIMATE = "flow/scripts/top_ir_estimate.tcl"
-SUPPLY_V = 0.7
+SUPPLY_V = 0.63   # the slow corner's supply, at which the requirements set the IR target
 TOP_LIMIT_PCT = 2.0
 RAIL_LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
@@ -39,7 +39,8 @@ For each rail, flow/scripts/top_ir_estimate.tcl solves the grid twice:
 
 No Liberty is loaded, so that no cell draws the timer's own power in addition. The spread and own drops are added node by node (each instance's terminal on the rail). The proxies at the arrays
 exist in the spread case only and count with their spread drop alone. The worst node is the top's share,
-at most 2% of 0.7 V. The partition share is the largest ir_drop_pct of the partitions' sign-off reports
+at most 2% of 0.63 V, the supply of the slow corner (SS, 100 C) at which the partitions' sign-off
+also judges its IR drop. The partition share is the largest ir_drop_pct of the partitions' sign-off reports
 (the worse of their two rails), and the sum of the two must be at most 3%.
 
 A missing database, report, figure or instance power, an OpenROAD error, or a node file or log that cannot be

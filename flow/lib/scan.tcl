@@ -428,11 +428,26 @@ proc scan_order {members domains start end} {
   set point $start
   foreach domain $domains {
     if {[dict exists $segments $domain] && [llength [dict get $segments $domain]]} {
-      lappend path {*}[scan_walk [dict get $segments $domain] $point]
+      lappend path {*}[scan_segment_end [scan_walk [dict get $segments $domain] $point]]
       set point [scan_point [lindex $path end]]
     }
   }
   return [expr {$tail eq "" ? $path : [concat $path [list $tail]]}]
+}
+
+# A domain's run must not end on a synchroniser's first stage, whose output would then cross to the next
+# domain's flop or lock-up latch. The last flop of the run that is not a first stage moves to its end.
+proc scan_segment_end {segment} {
+  if {[llength $segment] < 2 || ![scan_first_stage [lindex $segment end]]} {
+    return $segment
+  }
+  for {set index [expr {[llength $segment] - 2}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $segment $index]
+    if {![scan_first_stage $flop]} {
+      return [concat [lreplace $segment $index $index] [list $flop]]
+    }
+  }
+  return $segment
 }
 
 proc scan_point {flop} {

@@ -35,7 +35,8 @@ foreach {layer value} $ohms {
   }
   [$tech findLayer $layer] setResistance $value
 }
-set_pdnsim_net_voltage -net VDD -voltage 0.7
+# The slow corner's supply, at which the requirements set the IR target.
+set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]

@@ -61,7 +61,7 @@ def test_judge(top, partition, passed):
 # SOLVER FILES
 def test_vdd_and_vss_drops(tmp_path):
     path = tmp_path / "nodes.csv"
-    path.write_text(HEADER + "u1,VDD,M1,1.0,2.0,0.686\n")
+    path.write_text(HEADER + "u1,VDD,M1,1.0,2.0,0.616\n")
     assert top_ir.read_nodes(path, "VDD")[("u1", "VDD")] == (pytest.approx(0.014), 1.0, 2.0)
     path.write_text(HEADER + "u1,VSS,M1,1.0,2.0,0.012\n")
     assert top_ir.read_nodes(path, "VSS")[("u1", "VSS")] == (0.012, 1.0, 2.0)
@@ -70,10 +70,10 @@ def test_vdd_and_vss_drops(tmp_path):
 @pytest.mark.parametrize("text, message", [
     (HEADER + "u1,VDD,M1,1.0,2.0\n", "line 2 not understood"),
     (HEADER + "u1,VDD,M1,1.0,2.0,nan\n", "line 2 not understood"),
-    (HEADER + "u1,VDD,M1,1.0,2.0,0.69\n\n", "line 3 not understood"),
-    (HEADER + "u1,VSS,M1,1.0,2.0,0.69\n", "line 2 not understood"),
-    (HEADER + "u1,VDD,M1,1.0,2.0,0.69\nu1,VDD,M1,1.0,2.0,0.69\n", "given twice"),
-    ("Instance,Voltage\nu1,0.69\n", "header"),
+    (HEADER + "u1,VDD,M1,1.0,2.0,0.62\n\n", "line 3 not understood"),
+    (HEADER + "u1,VSS,M1,1.0,2.0,0.62\n", "line 2 not understood"),
+    (HEADER + "u1,VDD,M1,1.0,2.0,0.62\nu1,VDD,M1,1.0,2.0,0.62\n", "given twice"),
+    ("Instance,Voltage\nu1,0.62\n", "header"),
     (HEADER, "holds no node"),
 ])
 def test_unreadable_node_file_fails(tmp_path, text, message):
@@ -217,8 +217,8 @@ def run_check(tmp_path, monkeypatch, capsys, own_drop, row_share=0.43):
 def test_check_passes(tmp_path, monkeypatch, capsys):
     status, out = run_check(tmp_path, monkeypatch, capsys, own_drop=0.007)
     assert status == 0
-    assert "PASS  VDD  top 1.429% <=2%  sketch_row 0.430%  sum 1.859% <=3%  at c1 (1.000, 2.000)" in out
-    assert "PASS  VSS  top 1.429%" in out
+    assert "PASS  VDD  top 1.587% <=2%  sketch_row 0.430%  sum 2.017% <=3%  at c1 (1.000, 2.000)" in out
+    assert "PASS  VSS  top 1.587%" in out
     assert "own cells: 1 instances, 0.0020 mW at the workload" in out
     assert out.endswith("top_ir: 2 passed, 0 failed\n")
 
@@ -226,7 +226,7 @@ def test_check_passes(tmp_path, monkeypatch, capsys):
 def test_check_fails_on_the_workload_drop(tmp_path, monkeypatch, capsys):
     status, out = run_check(tmp_path, monkeypatch, capsys, own_drop=0.012)
     assert status == 1
-    assert "FAIL  VDD  top 2.143% <=2%" in out
+    assert "FAIL  VDD  top 2.381% <=2%" in out
 
 
 def test_missing_top_run_fails(tmp_path, monkeypatch, capsys):
@@ -246,7 +246,7 @@ def test_missing_top_run_fails(tmp_path, monkeypatch, capsys):
 def test_check_fails_on_the_sum(tmp_path, monkeypatch, capsys):
     status, out = run_check(tmp_path, monkeypatch, capsys, own_drop=0.007, row_share=1.6)
     assert status == 1
-    assert "FAIL  VDD  top 1.429% <=2%  sketch_row 1.600%  sum 3.029% <=3%" in out
+    assert "FAIL  VDD  top 1.587% <=2%  sketch_row 1.600%  sum 3.187% <=3%" in out
     assert out.endswith("top_ir: 0 passed, 2 failed\n")
 
 
