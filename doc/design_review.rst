@@ -124,7 +124,9 @@ Plan review
      - With the stash full, an evicting drain needs one more slot for the displaced entry while the drained one must
        stay searchable, and the displaced entry is lost.
      - medium
-     - One stash slot is held in reserve for evictions. A promotion that would need it is dropped and counted.
+     - The displaced entry takes the drained entry's slot at the write edge, so the drained entry stays searchable
+       until then and no slot is needed. One slot is still held in reserve, and a promotion that would need it is
+       dropped and counted.
      - bench run ``stash``, phases "stash full" and "burst drains with evictions"
    * - 15
      - A single flow at one descriptor per cycle uses one bank of every row and table at every edge, so those banks

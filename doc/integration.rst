@@ -41,23 +41,24 @@ Resets
 synchronisers. The clocks must run while a reset is asserted, because every flop behind the synchronisers has a
 synchronous reset. The synchroniser holds the internal reset for at least two cycles after its pin rises, which the
 rows need to clear their key registers. In ``test_mode`` the pins drive the resets directly, so the tester must then
-hold ``rst_n`` low for at least two ``clk`` cycles. ``clk`` must also keep running during an APB reset, because the
-APB slave waits for the core to drop its acknowledge before it starts the next access.
+hold ``rst_n`` low for at least two ``clk`` cycles. ``clk`` must also keep running during an APB reset and be at
+least four times as fast as ``pclk``, because the APB slave waits for the core to drop its acknowledge before it starts
+the next access.
 
 The two resets are independent and may be released in either order:
 
 * A core reset alone clears the whole core state, including every register, and starts the initialisation sweep.
   ``STATUS.ready`` rises 130 cycles after the reset is released. APB accesses end with ``pslverr`` until then, which
   lets the host poll any register until an access succeeds.
-* An APB reset alone aborts the access in flight and leaves the core and the traffic untouched. A write that had
-  already reached the core domain takes effect.
+* An APB reset alone aborts the access in flight and leaves the core and the traffic untouched. A write that the APB
+  slave has passed to the core domain takes effect.
 
 After a core reset the host programs the block in this order:
 
 #. Poll ``ID`` until the read ends without ``pslverr``.
 #. Write the four row keys (``KEY``), the sessions (``SESSION``), ``THRESHOLD``, ``PROMO_SESSION`` and, if used,
    ``EPOCH_INTERVAL``.
-#. Write 1 to ``EPOCH_CMD``. The new keys become active with the first op of the next epoch.
+#. Write 1 to ``EPOCH_CMD``. The new keys become active with the first op after the advance.
 #. Set ``CTRL.enable``.
 
 Clocks
@@ -320,10 +321,10 @@ Some budgets need a word more:
 Power
 -----
 
-The chip grid joins the block at the top's M9 straps. The block's static IR-drop limit of 3% per rail is split into
-2% for the top and 1% inside each partition, measured from those straps, so the chip's own drop above the straps is
-outside this budget. Each of the 72 SRAMs is taken at 3 mW. The top routes signals up to M7 and leaves M8 and M9 to
-power.
+The chip grid joins the block at the top's M9 straps. The block's static IR-drop limit of 3% per rail is judged at the
+slow corner (SS, 0.63 V) and split into 2% for the top and 1% inside each partition, measured from those straps, so the
+chip's own drop above the straps is outside this budget. Each of the 72 SRAMs is taken at 3 mW. The top routes signals
+up to M7 and leaves M8 and M9 to power.
 
 Views
 -----

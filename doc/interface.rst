@@ -102,7 +102,8 @@ Top ports
      - in
      - 1
      -
-     - test mode, bypasses the reset synchronisers and opens the clock gates
+     - test mode for scan, bypasses the reset synchronisers and opens the clock gates. The function is specified
+       with ``test_mode`` 0. With every clock gate open, registers behind a gate load in every cycle.
    * - ``scan_in``
      - in
      - 12
@@ -340,7 +341,8 @@ flow_cache
    * - ``ep_swept``
      - out
      - 1
-     - every slot of both tables swept since ``ep_epoch`` last changed
+     - every slot of both tables swept since ``ep_epoch`` last changed, raised at the edge at which the sweep reads
+       the last slot of both tables
    * - ``ep_ready``
      - out
      - 1
@@ -583,9 +585,9 @@ phase.
 
 A normal access crosses to the core domain over a four-phase request and acknowledge handshake, with a two-flop
 synchroniser in each direction. ``apb_pready`` is high for exactly one ``pclk`` cycle at the end of the access, with
-``apb_prdata`` for a read. At the nominal clocks ``apb_pready`` comes in the seventh cycle of the access phase (six
-wait states). The number depends on the ratio of the clocks and grows with a slower core clock. ``apb_prdata`` and
-``apb_pslverr`` are 0 in every other cycle.
+``apb_prdata`` for a read. At the nominal clocks ``apb_pready`` comes in the seventh cycle of the access phase (six wait
+states). The number depends on the ratio of the clocks and grows with a slower core clock, within the limit given under
+"APB reset alone". ``apb_prdata`` and ``apb_pslverr`` are 0 in every other cycle.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +623,8 @@ Query
    session fields hold the result. If timeout is 1, the results keep their old values.
 
 With the ``QUERY_CMD`` write performed in cycle W, the query is inserted in the first of the cycles W + 1 to
-W + ``QUERY_WAIT`` in which no descriptor is taken. A descriptor that is taken always wins the cycle, while one that
+W + ``QUERY_WAIT`` in which no descriptor is taken, with the value of ``QUERY_WAIT`` in W. A later write to it does
+not change the window of a waiting query. A descriptor that is taken always wins the cycle, while one that
 is not taken (``CTRL.enable`` 0) leaves it to the query. ``CTRL.enable`` does not gate queries.
 
 The insert cycle I is cycle 0 of the query op. The op carries the ``QUERY_KEY`` value and the epoch of cycle I, and
@@ -645,14 +648,15 @@ outstanding, ``STATUS.all_swept`` is 1 and at least 4 cycles have passed since t
 changes at the end of X, descriptors from cycle X + 1 on carry the new epoch, and ``ep_epoch`` changes at the
 partition pins in X + 2. A request while one is pending, or in the cycle of an advance, is merged into it.
 
-The interval timer counts core cycles modulo 2^32 from the first cycle of the current epoch, which counts as 1 (after
-a core reset too). It requests an advance in the cycle in which the count reaches ``EPOCH_INTERVAL`` (``EPOCH_INTERVAL``
-not 0), so while the sweeps keep up every epoch is exactly ``EPOCH_INTERVAL`` cycles long, and at least 4. A write to
-``EPOCH_INTERVAL`` does not restart the count, and a value below the current count requests at once. A timer request
-that cannot be performed at once stays pending.
+The interval timer counts core cycles modulo 2^32 from the first cycle of the current epoch, which counts as 1 (after a
+core reset, reset cycle 0 counts as 1). It requests an advance in the cycle in which the count reaches
+``EPOCH_INTERVAL`` (``EPOCH_INTERVAL`` not 0), so while the sweeps keep up every epoch is exactly ``EPOCH_INTERVAL``
+cycles long, and at least 4. A write to ``EPOCH_INTERVAL`` does not restart the count, and a value below the current
+count requests at once. A timer request that cannot be performed at once stays pending.
 
-Software programs the row keys into the shadow copies. They become active with the first op of the next epoch, so
-after writing new keys software requests an advance before it relies on them.
+Software programs the row keys into the shadow copies. They become active with the first op at the row pins in or
+after the cycle in which ``ep_epoch`` next changes, so after writing new keys software requests an advance before it
+relies on them.
 
 Resets
 ------
@@ -660,7 +664,9 @@ Resets
 Each reset is asserted asynchronously at its pin and released through a two-flop synchroniser. If ``rst_n`` rises
 before the setup time of clock edge E1, the core reset is released at the next edge E2, and the first cycle out of
 reset starts there. That is the third cycle with ``rst_n`` high at the pin, and we call it reset cycle 0 below.
-``presetn`` is released in the same way on ``pclk``. In ``test_mode`` the pins drive the resets directly.
+``presetn`` is released in the same way on ``pclk``, and the APB slave takes the released reset through one more
+register, so it picks an access up from the second ``pclk`` cycle out of reset on. In ``test_mode`` the pins drive the
+resets directly.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -675,21 +681,22 @@ Core reset alone
   128 and the rows from 129. ``STATUS.ready`` is the registered AND of the five and rises in reset cycle 130.
   Descriptors can be taken from that cycle on.
 * Every APB access ends with ``pslverr`` and no effect until ``STATUS.ready`` has reached the APB domain.
-* The APB slave stays out of reset. An access that waits for the core when the reset arrives ends with
-  ``pslverr`` in the ``pclk`` cycle after the slave sees ready fall, which is 2 to 3 ``pclk`` cycles after ``rst_n``
-  falls. An access that the core had already completed, and whose ``apb_pready`` comes inside that window, ends
-  without error, and the reset then undoes its write.
+* The APB slave stays out of reset. An access that waits for the core when the reset arrives ends with ``pslverr`` in
+  the ``pclk`` cycle after the slave sees ready fall, which is 2 to 3 ``pclk`` cycles after the first ``clk`` edge at
+  which ``rst_n`` is low. An access that the core had already completed, and whose ``apb_pready`` comes inside that
+  window, ends without error, and the reset then undoes its write.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 * ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` go to 0 at the first ``pclk`` edge that sees the reset, and the
   access in flight is abandoned.
-* If ``presetn`` falls before the edge that picks the access up, the core never sees it. If it falls later, the core
-  performs the access exactly once, so a write takes effect.
+* The slave's pickup and its hold registers take the reset from one register, one ``pclk`` edge later. If
+  ``presetn`` falls before the ``pclk`` edge ahead of the one that would pick the access up, the core never sees it.
+  If it falls later, the core performs the access exactly once, so a write takes effect.
 * After the reset the slave starts an access only once the acknowledge of the abandoned one has fallen, so it never
-  takes an old acknowledge or response. This relies on ``clk`` running during the APB reset and being faster than
-  ``pclk``.
+  takes an old acknowledge or response. This relies on ``clk`` running during the APB reset and being at least four
+  times as fast as ``pclk``.
 * The core is not touched: descriptors, mirrors, credits, statistics, the epoch and a query in progress go on.
 * The first access after the reset, including one whose setup phase is the first ``pclk`` cycle after ``presetn``
   rises, is served normally.
@@ -752,9 +759,9 @@ Sketch rows
    * - ``ep_epoch`` change before a sweep has finished
      - The sweep starts again from word 0. The top's advance rule prevents this.
    * - ``KEY`` write under traffic
-     - Ops keep hashing with the active key. The shadow becomes active with the first op of the next epoch, in all
-       four rows together.
-   * - ``KEY`` write performed by the core in cycle -1 of the first op of a new epoch, or later
+     - Ops keep hashing with the active key. The shadow becomes active with the first op at the pins in or after the
+       cycle of the next ``ep_epoch`` change, in all four rows together.
+   * - ``KEY`` write performed by the core in cycle -1 of the op that takes the switch, or later
      - Not part of that switch. It stays in the shadow copy until the next one. Writes performed earlier are
        included.
    * - op offered while the row is in its initialisation sweep
@@ -774,8 +781,8 @@ Flow cache
    * - lookup that read a slot before a drain wrote it
      - The drained entry leaves the stash at its write edge, after that lookup has searched the stash, so the lookup
        finds the entry.
-   * - lookup that skips its table read (same slot as the lookup one cycle ahead) and a drain or sweep write to that
-       slot at its read edge
+   * - lookup that skips its table read (same slot as the lookup one cycle ahead, whether that one read it or
+       skipped) and a drain or sweep write to that slot at its read edge
      - The skipped lookup takes the write, exactly as a reader would, so it finds a flow that has just drained.
    * - two drains to one slot on back-to-back cycles
      - The second decides on the first one's write and treats the slot as occupied. Neither entry is lost.
@@ -800,9 +807,11 @@ Flow cache
    * - eighth eviction of one chain
      - The entry it displaces is lost. Its flow misses until its next descriptor at or above the threshold promotes
        it again.
-   * - stash entry whose tag turned dead in the 8 cycles after ``ep_epoch`` changes
-     - It can still drain and is written like any other entry, and the sweep clears the table copy. A drain whose
-       entry is dead at its write edge writes nothing. The stash invalidates the entry at the end of the wait.
+   * - stash entry whose tag turns dead at the end of the 8-cycle wait after ``ep_epoch`` changes
+     - It can still drain during the wait and is written like any other entry, and the sweep clears the table copy.
+       The stash invalidates the entry at the edge that ends the wait. A drain that writes at that edge still
+       writes, and the sweep that starts at that edge clears the slot. A drain whose read edge is that edge or the
+       one before it ends at that edge with no write, and its stash slot is free for a promotion at the next edge.
    * - hit on an entry of the previous epoch at or above threshold
      - The descriptor is mirrored with the old entry's session and also promoted, which refreshes the entry.
    * - lookup of the old epoch after an advance
@@ -854,7 +863,7 @@ Top
    * - core reset while an APB access waits for the core
      - Ended with ``pslverr`` and no effect, apart from the window described under "Core reset alone".
    * - APB reset while an access waits for the core
-     - Abandoned. A write that the core had picked up takes effect exactly once.
+     - Abandoned. A write that the slave had picked up takes effect exactly once (see "APB reset alone").
 
 Aging ECO
 ---------

@@ -294,6 +294,11 @@ stop the sweep of that bank, for example two flows of one cache bank that altern
 then waits with ``STATUS.advance_pending`` set until that traffic ends. A single flow at one per cycle does not hold
 them, because read skipping (and in the rows write suppression) leaves its bank's ports to the sweep.
 
+Drains are held by the same rule, because a drain reads only in a cycle in which the lookup reads neither of its
+banks. While every lookup reads one table bank at one descriptor per cycle, a stash entry with a slot in that bank
+never drains once it is the oldest, no entry behind it drains either, and once the stash is full every new flow is
+dropped until that traffic ends.
+
 Counter width
 ~~~~~~~~~~~~~
 
@@ -313,11 +318,12 @@ descriptors until every ``ep_ready`` is high (``STATUS.ready``).
 Keys
 ~~~~
 
-Each row has an active key and a shadow key, both 0 after reset, and keeps the epoch of its active key (0 after
-reset). Key writes go to the shadow. The first op whose epoch differs from that of the active key copies the shadow
-into the active key at the edge that ends its pin cycle, and that op and all later ones hash with it. A key word
-written at that same edge is not included and waits in the shadow for the next switch. Keys written in epoch 0
-therefore take effect with the first op of epoch 1.
+Each row has an active key and a shadow key, both 0 after reset. Key writes go to the shadow. The row sets a flag at
+each change of ``ep_epoch`` and clears it at the switch, because the 2-bit epoch of an op repeats after four advances.
+The first op while the flag is set, or in the cycle of the change itself, copies the shadow into the active key at the
+edge that ends its pin cycle, and that op and all later ones hash with it. A key word written at that same edge is not
+included and waits in the shadow for the next switch. Keys written in epoch 0 therefore take effect with the first op
+after the first advance.
 
 The switch happens in step in all four rows, because they all see the same op first, so every op of one epoch is
 hashed with one key in every row. A rewrite of a key in place would let a flow's estimate fall below its true count.
@@ -351,14 +357,14 @@ copy, because a drain first places an entry in the slot that already holds its d
 ``hit_current`` says that the chosen entry's tag equals the op's epoch, and ``hit_session`` carries its session. The
 cache does not tell queries from descriptors, because a lookup writes nothing.
 
-A lookup skips its read of a table when the lookup one cycle ahead read the same slot of that table, and takes that
-lookup's entry, which leaves the bank free for a drain or the sweep. The decision is made per table. The skipping
-lookup also takes any write made to the slot at its read edge, so it sees what a reader would.
+A lookup skips its read of a table when the lookup one cycle ahead had the same slot of that table, whether it read it
+or skipped, and takes that lookup's entry, which leaves the bank free for a drain or the sweep. The decision is made per
+table. The skipping lookup also takes any write made to the slot at its read edge, so it sees what a reader would.
 
 Stash and promotion
 ~~~~~~~~~~~~~~~~~~~
 
-The stash holds ``STASH_DEPTH`` entries in flops (16, accepted range 8 to 24), each with valid, tag, digest, session
+The stash holds ``STASH_DEPTH`` entries in flops (17, accepted range 8 to 24), each with valid, tag, digest, session
 and both indices, in order of age. It is compared in full on every lookup and on every promotion, which makes it the
 sizing parameter of the cache.
 
@@ -413,11 +419,13 @@ cycles without a drain read. Three rules keep every reader correct:
   stash before the entry leaves, and every later lookup reads the new data or gets it by the bypass, so no lookup can
   miss the entry.
 
-An entry whose tag turns dead at an epoch change can still drain during the wait before its invalidation. It is
-written like any other entry, and the sweep clears it later. A drain whose entry is already dead at its write edge
-writes nothing and only leaves the stash, so no dead entry lands behind the sweep. An old copy cannot overwrite a newer
-copy of its flow, because it is invalidated 7 cycles after ``ep_epoch`` changes, while a promotion of the new epoch
-enters the stash 9 cycles after the change at the earliest.
+An entry whose tag turns dead when ``S`` changes (section "Epoch and sweep") can still drain during the wait before its
+invalidation. It is written like any other entry, and the sweep clears it later. A drain whose write edge is the edge at
+which ``S`` changes is judged by ``S`` before that edge, so it writes, and the sweep that starts at that edge clears the
+slot. A drain whose entry dies at its read edge or at the edge after it ends there with no write, and its stash slot is
+free for a promotion at the next edge. No dead entry therefore lands behind the sweep. An old copy cannot overwrite a
+newer copy of its flow, because it is invalidated 7 cycles after ``ep_epoch`` changes, while a promotion of the new
+epoch enters the stash 9 cycles after the change at the earliest.
 
 Epoch and sweep
 ~~~~~~~~~~~~~~~
@@ -436,9 +444,9 @@ After reset the initialisation sweep writes zeros to every word of the eight mac
 Stash sizing
 ~~~~~~~~~~~~
 
-Promotions arrive at most one per cycle, and 15 of the 16 slots take them. Drains are pipelined, so with drains
+Promotions arrive at most one per cycle, and 16 of the 17 slots take them. Drains are pipelined, so with drains
 starting in 9/16 of cycles the stash grows by at most 7/16 of an entry per cycle during a burst of new flows. It then
-absorbs a burst of about 34 back-to-back promotions of different flows before the first drop. Evictions lengthen a
+absorbs a burst of about 37 back-to-back promotions of different flows before the first drop. Evictions lengthen a
 drain and lower that figure as the tables fill. A dropped promotion is not lost for good, because the next descriptor
 of the flow misses again and is promoted again. The stash bounds promotion bursts, not throughput.
 
@@ -526,7 +534,7 @@ A reset of one domain alone does the following:
 * A core reset returns every core register, counter, cache entry and statistic to its reset value and starts the
   initialisation sweep. Descriptors are ignored and APB accesses end with ``pslverr`` until the sweep has ended.
   Credits count again from the first cycle after the reset ends, and the mirror engine must be reset with it.
-* An APB reset aborts the access in flight and leaves the core untouched. A write whose request had already reached
+* An APB reset aborts the access in flight and leaves the core untouched. A write that the APB slave has passed to
   the core domain takes effect.
 
 The exact cycle counts are in the interface specification.
@@ -660,7 +668,8 @@ whole die that take the partitions' M6 pins, and M8 and M9 straps at a 10.8 um p
 layer over the partitions, so its straps stay sparse. The chip grid joins the block at the top's M9
 straps, which are the feed points for analysis. Top signals route up to M7 and leave M8 and M9 to power.
 
-The static IR-drop limit of 3% per rail is shared between the levels, since their drops add:
+The static IR-drop limit of 3% per rail is judged at the slow corner (SS, 0.63 V) and shared between the levels,
+since their drops add:
 
 * 1% inside each partition, fed at its M6 supply pins
 * 2% at the top, fed at its M9 straps

@@ -232,6 +232,7 @@ the release run of `49576d7` unless it says otherwise; the run records give the 
 * Own checks: the flat clock-tree and flat timing checks have failed on an edited copy of good inputs, on missing
   inputs and on real figures over their limits (run record "Release runs: make signoff from a clean checkout"). The
   coverage bar is met by most single top-bench runs (run record "Own checks on bad inputs").
-* The interface specification lists the design's own limits: a bank read in every cycle stops its sweep and so the
-  epoch advance (the status register shows it), and an eviction chain that reaches eight moves loses its last entry
-  until that flow crosses the threshold again.
+* The design's own limits stand in "Batumi-HHM specification": a bank read in every cycle stops its sweep and so the
+  epoch advance (the status register shows it) and holds the stash's drains, so that new flows are dropped once the
+  stash is full (section "Sweep time"), and an eviction chain that reaches eight moves loses its last entry until that
+  flow crosses the threshold again (section "Drain and eviction").
