@@ -463,7 +463,118 @@ proc place_decision_enables {names first_index max_depth} {
   }
 }
 
+# CORE RESET
+# The rows take the synchronised core reset as a synchronous reset of their key shadow's clock gates, and ask for
+# it about 190 ps before the clock at SS. Global placement leaves the synchroniser in the south-east with the
+# register file, 370 um from u_row0's pin. Its two stages, their ties, the test-mode multiplexer and the gates
+# that drive the reset's net go to the centre of the four rows' pins, and each partition's pin gets a buffer and a
+# net of its own there, so that repair does not chain the pins on one net. The top's own loads take the longer
+# wires, since they have a full cycle.
+proc pin_centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# A gate joins the cone unless it is a register other than the synchroniser's, a port buffer or a west copy.
+proc reset_cone_member {inst synchroniser} {
+  set name [$inst getName]
+  if {[string match *_west $name] || ([is_register $inst] && ![string match $synchroniser.* $name])} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0 \
+        && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc place_core_reset {synchroniser rows partitions buffer_master} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach name $rows {
+    lassign [pin_centre [[$block findInst $name] findITerm rst_n]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $rows]}]
+  set centre_y [expr {$sum_y / [llength $rows]}]
+  set net [[[$block findInst [lindex $rows 0]] findITerm rst_n] getNet]
+
+  # Driving cone
+  # Walked back from the reset's net through gates as far as the synchroniser's stages and their ties. Port
+  # buffers stay at their pins, and clock pins are not followed.
+  set cone {}
+  set stages {}
+  set frontier {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend frontier [$iterm getInst]
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      if {$inst in $cone} {
+        continue
+      }
+      lappend cone $inst
+      if {[string match $synchroniser.* [$inst getName]]} {
+        lappend stages $inst
+      }
+      foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {![$iterm isInputSignal] || $input eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          continue
+        }
+        foreach source [$input getITerms] {
+          if {[$source isOutputSignal] && [reset_cone_member [$source getInst] $synchroniser]} {
+            lappend next [$source getInst]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $stages] != 2} {
+    error "place_core_reset: found [llength $stages] stages of $synchroniser behind [$net getName]"
+  }
+
+  set offset 0
+  foreach inst $cone {
+    $inst setLocation [expr {$centre_x + 270 * ($offset % 8)}] [expr {$centre_y + 270 * ($offset / 8)}]
+    $inst setPlacementStatus PLACED
+    incr offset
+  }
+
+  # Partition feeds
+  set master [[ord::get_db] findMaster $buffer_master]
+  foreach name [concat $rows $partitions] {
+    set pin [[$block findInst $name] findITerm rst_n]
+    set buffer [odb::dbInst_create $block $master reset_feed_$name]
+    set feed [odb::dbNet_create $block reset_feed_${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+    $pin disconnect
+    $pin connect $feed
+    $buffer setLocation [expr {$centre_x - 1080}] [expr {$centre_y + 270 * $offset}]
+    $buffer setPlacementStatus PLACED
+    incr offset
+  }
+  puts "place_core_reset: [llength $cone] cells at ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y]) um\
+    ([join [lmap inst $cone {$inst getName}] {, }]), feeds for [llength [concat $rows $partitions]] partitions"
+}
+
 remove_placement_buffers
 pull_west_logic 12 160
 place_decision_enables {ready_reg enable_reg} 3 4
 west_fanout_trees 48 60
+place_core_reset u_core_reset {u_row0 u_row1 u_row2 u_row3} {u_cache} BUFx16f_ASAP7_75t_SL
