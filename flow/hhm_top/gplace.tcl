@@ -486,11 +486,12 @@ proc reset_cone_member {inst synchroniser} {
   if {[string match *_west $name] || ([is_register $inst] && ![string match $synchroniser.* $name])} {
     return 0
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0 \
-        && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-      return 0
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+        return 0
+      }
     }
   }
   return 1
@@ -527,12 +528,13 @@ proc place_core_reset {synchroniser rows partitions buffer_master} {
         continue
       }
       lappend cone $inst
-      if {[string match $synchroniser.* [$inst getName]]} {
+      if {[string match $synchroniser.* [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
         lappend stages $inst
       }
       foreach iterm [$inst getITerms] {
         set input [$iterm getNet]
-        if {![$iterm isInputSignal] || $input eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL"
+            || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
           continue
         }
         foreach source [$input getITerms] {
@@ -545,7 +547,8 @@ proc place_core_reset {synchroniser rows partitions buffer_master} {
     set frontier $next
   }
   if {[llength $stages] != 2} {
-    error "place_core_reset: found [llength $stages] stages of $synchroniser behind [$net getName]"
+    error "place_core_reset: found [llength $stages] stages of $synchroniser behind [$net getName]\
+      ([join [lmap inst $cone {$inst getName}] {, }])"
   }
 
   set offset 0
