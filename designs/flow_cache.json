@@ -43,7 +43,8 @@
       "+test=tables",
       "+test=reset",
       "+test=turn",
-      "+test=copies"
+      "+test=copies",
+      "+test=reuse"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,7 +24,8 @@
       "+test=keys",
       "+test=reset",
       "+test=sweep",
-      "+test=aging"
+      "+test=aging",
+      "+test=switch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,7 +24,8 @@
       "+test=keys +cases=build/eco/src/tests/cases/sketch_row",
       "+test=reset +cases=build/eco/src/tests/cases/sketch_row",
       "+test=sweep +cases=build/eco/src/tests/cases/sketch_row",
-      "+test=aging +cases=build/eco/src/tests/cases/sketch_row"
+      "+test=aging +cases=build/eco/src/tests/cases/sketch_row",
+      "+test=switch +cases=build/eco/src/tests/cases/sketch_row"
     ]
   },
   "spec": "doc/plan.rst",

@@ -908,9 +908,10 @@ replays stimulus and expectations that the model generates, and its runs are:
      - aging under periodic flows, counters untouched for four and five epochs, cached flows across advances, the
        interval timer
    * - ``keys``
-     - key writes under traffic and the switch at an advance
+     - key writes under traffic, the switch at an advance, and the switch after 1 to 5 and 8 advances without an op
    * - ``stash``
-     - refreshes against displaced copies, a full stash, drains with evictions
+     - refreshes against displaced copies, a full stash, drains with evictions, a promotion into the slot of an
+       entry that dies while it drains
    * - ``registers``
      - the register map, unmapped and unaligned addresses, ``CTRL.enable``, the query wait, every session
    * - ``aging``

@@ -945,9 +945,12 @@ def build_apb_reset(case):
         else:
             cycles.append(Cycle(background[index % 16], 64, 3))
     cycles += [Cycle() for _ in range(16)]
+    # The first access after the release reads a statistic while descriptors come in every cycle, so the bench's
+    # count at its sampling cycle shows whether the slave picked the access up at the edge the bench expects.
     side = [
         (OP_APB_RESET, dict(address=session_address(63), data=unused_session, delay=1, hold=4,
                             attempt_address=hm.THRESHOLD, attempt_data=9)),
+        (OP_READ, dict(address=hm.STAT_DESCRIPTORS, value=0, mask=0, error=0)),
         (OP_READ, dict(address=hm.ID, value=hm.ID_VALUE, mask=0xFFFFFFFF, error=0)),
         (OP_READ_EITHER, dict(address=session_address(63), value_a=session_word(0, 0x3FF, 0x3FFF),
                               value_b=unused_session)),
@@ -1160,6 +1163,43 @@ def build_keys(case):
     query_pairs(2, 1)
     case.check_stats()
 
+    # New keys become active with the first op after any number of advances, also after four or eight, which bring
+    # the 2-bit epoch back to that of the last switch. No descriptor and no query runs between the advances.
+    case.phase("core reset for switches")
+    case.play([Cycle(reset=True) for _ in range(20)] + [Cycle() for _ in range(16)])
+    case.wait_ready()
+    for round_index, advances in enumerate((4, 1, 2, 3, 4, 5, 8)):
+        case.phase(f"switch after {advances} advances")
+        row = round_index % hm.ROWS
+        keys = [case.rng.getrandbits(ROW_KEY_BITS) for _ in range(hm.ROWS)]
+        new_hashers = [ToeplitzHash(key) for key in keys]
+        # The reset key sends every flow to one counter, so a pair cannot be told apart under it.
+        old_hashers = [ToeplitzHash(sketch_row.active_key) for sketch_row in case.model.sketch_rows
+                       if sketch_row.active_key]
+        first_key = find_key(case, lambda key: True, base)
+        first_new = [hasher.hash(first_key) for hasher in new_hashers]
+        first_old = [hasher.hash(first_key) for hasher in old_hashers]
+
+        def shares_in_row_only(key):
+            shared = [hasher.hash(key) == value for hasher, value in zip(new_hashers, first_new)]
+            return shared == [other == row for other in range(hm.ROWS)] and \
+                all(hasher.hash(key) != value for hasher, value in zip(old_hashers, first_old))
+
+        second_key = find_key(case, shares_in_row_only, base)
+        first, second = case.flow(first_key), case.flow(second_key)
+        case.write(hm.CTRL, 0)
+        case.write_keys(keys)
+        for _ in range(advances):
+            case.advance()
+            case.poll(hm.STATUS, 0x4, 0x6, 40)
+        case.write(hm.CTRL, 1)
+        case.play(timeline(2, [(0, Cycle(first, 300, 1)), (1, Cycle(second, 1000, 2))]))
+        case.query(second)
+        expected = [1300 if other == row else 1000 for other in range(hm.ROWS)]
+        if case.model.query.counts != expected:
+            raise RuntimeError(f"{case.name}: the model counts {case.model.query.counts}, expected {expected}")
+        case.set_row_keys(keys)
+
 
 # RUN: STASH
 def index_pair(case, base, avoid, bank=None, count=1):
@@ -1352,6 +1392,54 @@ def build_stash(case):
     case.emit(OP_CHECK_DELTA, slot=1, descriptors=0, over=0,
               flags=DELTA_MIRRORS_SEEN | DELTA_HITS_SPLIT | DELTA_DROPS_BOUND | DELTA_DROPS_SEEN | DELTA_NO_CREDIT_DROPS)
     case.query(burst[0], rows=False)
+
+    # A flow cached two epochs back is displaced into the stash by a drain that writes 2 cycles before the turn
+    # which kills it, and its own drain reads at the turn edge. A new flow promoted in the advance cycle takes the
+    # slot it leaves at the next edge and must stay cached. A core reset aligns the stream with the core's cycles,
+    # and the interval timer then advances at known cycles. THRESHOLD 1 promotes every flow at its first descriptor,
+    # so the row keys stay at their reset value.
+    case.phase("stash slot at the turn")
+    dying_key = find_key(case, lambda key: True, base)
+    _, index0, index1 = cache_fields(dying_key)
+    before_key = find_key(case, lambda key: cache_fields(key)[1] == index0 and cache_fields(key)[2] != index1, base)
+    evictor_key = cache_placed_key(case, base, index0, cache_fields(before_key)[2])
+    newcomer_key = find_key(case, lambda key: cache_fields(key)[1] >> 7 != index0 >> 7 and
+                            cache_fields(key)[2] >> 7 != cache_fields(before_key)[2] >> 7 and
+                            slot_apart(key, [dying_key, before_key, evictor_key]), base)
+    dying, before, evictor, newcomer = (case.flow(key) for key in (dying_key, before_key, evictor_key, newcomer_key))
+    old_session, new_session = 5, 9
+    reset_cycles = 20
+    zero = reset_cycles + 2
+    starts = [0, 2000, 3500]
+    case.timer_advances = set(starts[1:])
+    turn = starts[2]
+    items = [(1200, Cycle(dying, 100, 1)), (1260, Cycle(before, 100, 2)),
+             (turn - 8, Cycle(evictor, 100, 3)), (turn - 1, Cycle(newcomer, 100, 4)),
+             (turn + 20, Cycle(newcomer, 100, 5)), (turn + 30, Cycle(dying, 100, 6)),
+             (turn + 40, Cycle(newcomer, 100, 7)), (turn + 50, Cycle(dying, 100, 8)),
+             (turn + 60, Cycle(evictor, 100, 9)), (turn + 70, Cycle(before, 100, 10))]
+    cycles = [Cycle(reset=True) for _ in range(reset_cycles)] + timeline(turn + 200 + zero - reset_cycles, [
+        (offset + zero - reset_cycles, cycle) for offset, cycle in items])
+    setup = [(hm.EPOCH_INTERVAL, starts[1]), (session_address(old_session), session_word(1, 0x0A5, 0x0155)),
+             (session_address(new_session), session_word(1, 0x1C9, 0x0299)), (hm.PROMO_SESSION, old_session),
+             (hm.THRESHOLD, 1), (hm.CTRL, 1)]
+    second = [(hm.PROMO_SESSION, new_session), (hm.EPOCH_INTERVAL, starts[2] - starts[1])]
+    side = [(OP_POLL, dict(address=hm.STATUS, target=1, target_mask=1, tolerate=1, limit=40, value=0, mask=0))]
+    side += [side_write(address, data) for address, data in setup]
+    side += [(OP_SYNC, dict(offset=zero + starts[1] + 10))] + [side_write(address, data) for address, data in second]
+    side += [(OP_SYNC, dict(offset=zero + turn + 100)), side_write(hm.EPOCH_INTERVAL, 0)]
+
+    def apply(writes):
+        return [lambda model, address=address, data=data: model.write(address, data) for address, data in writes]
+
+    events = {zero + 300: apply(setup), zero + starts[1] + 10: apply(second),
+              zero + turn + 100: apply([(hm.EPOCH_INTERVAL, 0)])}
+    case.play(cycles, side=side, fork_at=reset_cycles + 200, events=events)
+    case.timer_advances = set()
+    if case.model.epoch != 2 or not case.model.exact:
+        raise RuntimeError(f"{case.name}: the turn stream ended in epoch {case.model.epoch}, exact {case.model.exact}")
+    case.check_stats()
+    case.query(newcomer, rows=False, minimum=False)
 
 
 # RUN: WORKLOAD

@@ -714,6 +714,50 @@ def restore_round(case, name, writes, query):
     case.hasher = case.model.hasher
 
 
+def build_row_switch(case):
+    key = row_setup(case)
+    flows = [case.new_flow() for _ in range(16)]
+    row_traffic(case, 200, flows)
+    if case.model.active_key != key:
+        raise RuntimeError(f"{case.name}: the first key is not active")
+    case.hasher = case.model.hasher
+    case.settle()
+
+    # Each round writes a new shadow key and changes ep_epoch that many times without an op, every change after
+    # a full sweep, as the top's advances come. Two flows that share a counter under the new key only show which key
+    # the first op took. After four or eight changes ep_epoch is back at the value of the last switch. A round gives
+    # the changes, the idle cycles after the last one and whether a query is the first op.
+    rounds = ((4, 1, False), (1, 1, False), (2, 0, False), (3, 1, True), (4, 0, False), (5, 1, False),
+              (8, 1, False), (4, 1, True), (4, 2, False))
+    for changes, delay, query in rounds:
+        case.phase(f"{changes} changes delay {delay}{' query' if query else ''}")
+        old_key = case.model.active_key
+        key = case.rng.getrandbits(ROW_KEY_BITS)
+        case.write_key(key, hold=1)
+        case.idle(2)
+        first, second = key_pair(case, key, [old_key])
+        for change in range(changes):
+            case.advance()
+            if change < changes - 1:
+                case.settle()
+        case.idle(delay)
+        if query:
+            case.query(second)
+        case.update(first, 300)
+        case.update(second, 1000)
+        queries = len(case.outputs)
+        case.query(second)
+        case.query(first)
+        if case.model.active_key != key:
+            raise RuntimeError(f"{case.name}: the cycle model kept the old key after {changes} changes")
+        case.idle(COUNT_LATENCY_TAIL)
+        counts = [case.outputs[queries + offset + 5].cnt_value for offset in range(2)]
+        if counts != [1300, 1300]:
+            raise RuntimeError(f"{case.name}: the pair counts {counts}, expected 1300 in both")
+        case.hasher = case.model.hasher
+        case.settle()
+
+
 def build_row_reset(case):
     case.phase("power on")
     case.reset(6)
@@ -1959,6 +2003,88 @@ def build_cache_copies(case):
         case.idle(8)
 
 
+def reuse_round(case, pool, offset, late_dying, occupied):
+    """A flow of the epoch before last is displaced from table 0 into stash slot 0 just ahead of the epoch turn
+    that kills it. Offset moves its drain's read edge from the turn edge (0) to the edges either side, and the
+    promotion that lands one edge after the turn brings either a new flow or the dying flow itself, and takes the
+    freed slot. With occupied set, the dying flow's table-1 slot holds a live entry, so any write of its drain
+    would evict that entry."""
+    first_epoch = case.epoch
+    dying = pool.flow()
+    _, index0, index1 = cache_fields(dying)
+    before = pool.flow(index0=index0)
+    place(case, dying, 20)
+    place(case, before, 21)
+    case.advance()
+    case.idle(12)
+    case.wait_swept()
+    holder = None
+    if occupied:
+        holder = case.keyed(index0, index1)
+        place(case, holder, 22)
+    evictor = pool.flow(index0=index0, index1=cache_fields(before)[2])
+    # The new flow keeps off the evictor's banks, so that its lookup never holds the evictor's drain back.
+    newcomer = pool.flow(bank0=(index0 >> 7) ^ 1, bank1=(cache_fields(before)[2] >> 7) ^ 1)
+    late = dying if late_dying else newcomer
+
+    # The evictor's lookup comes 8 - offset cycles ahead of the change and the late lookup one cycle ahead of it.
+    # The displaced entry is then picked at the edge 6 + offset cycles after the change and reads at the next, or
+    # dies first.
+    case.lookup(evictor, promote=23)
+    case.idle(6 - offset)
+    case.lookup(late, promote=40 + offset)
+    dropped = case.model.events.get("drain dropped", 0)
+    case.advance()
+    picks = []
+    for edge in range(10):
+        case.step()
+        picked = case.model.picked
+        if picked is not None and picked.entry.digest == cache_fields(dying)[0] and picked.entry.tag == first_epoch:
+            picks.append(edge)
+    if picks != ([] if offset > 0 else [6 + offset]):
+        raise RuntimeError(f"{case.name}: the displaced entry was picked at edges {picks} after the change")
+    slots = [slot for slot, entry in enumerate(case.model.stash) if entry is not None and
+             entry.digest == cache_fields(late)[0] and entry.tag == (first_epoch + 1) % 4]
+    if len(slots) != 1 or (offset in (-1, 0) and slots != [0]):
+        raise RuntimeError(f"{case.name}: the late promotion stands in stash slots {slots}")
+    if offset in (-1, 0) and case.model.events.get("drain dropped", 0) != dropped + 1:
+        raise RuntimeError(f"{case.name}: no drain ended at the turn")
+    flows = [late, dying, evictor, before, newcomer] + ([holder] if occupied else [])
+    for key in flows:
+        case.lookup(key)
+    case.drain()
+    for key in flows:
+        case.lookup(key)
+    case.idle(8)
+
+
+def build_cache_reuse(case):
+    cache_setup(case)
+    pool = SlotPool(case)
+
+    # A round gives the swept epoch after the turn, the displaced entry's read edge against the turn edge, whether
+    # the dying flow itself is promoted late, and whether its table-1 slot is held. The swept epoch takes every
+    # value, because a drain write that has lost its stash entry carries tag 0, which reads as dead only when S is 2.
+    rounds = (
+        (2, 0, False, False),
+        (3, 0, False, True),
+        (0, -1, True, True),
+        (1, -1, False, True),
+        (2, -2, False, True),
+        (3, 1, False, True),
+        (0, 0, True, True),
+        (1, 0, False, True),
+    )
+    for swept, offset, late_dying, occupied in rounds:
+        while (case.epoch + 2) % 4 != swept:
+            case.advance()
+            case.idle(12)
+            case.wait_swept()
+        case.phase(f"S{swept} read{offset:+d} {'own' if late_dying else 'new'}")
+        reuse_round(case, pool, offset, late_dying, occupied)
+        case.wait_swept()
+
+
 CACHE_RUNS = {
     "workload": (build_cache_workload, 201),
     "stash": (build_cache_stash, 202),
@@ -1970,6 +2096,7 @@ CACHE_RUNS = {
     "reset": (build_cache_reset, 208),
     "turn": (build_cache_turn, 209),
     "copies": (build_cache_copies, 210),
+    "reuse": (build_cache_reuse, 211),
 }
 
 
@@ -1980,6 +2107,7 @@ ROW_RUNS = {
     "reset": (build_row_reset, 104),
     "sweep": (build_row_sweep, 105),
     "aging": (build_row_aging, 106),
+    "switch": (build_row_switch, 107),
 }
 
 

@@ -276,8 +276,14 @@ class CachePorts:
             self.stash[inserted[0]] = inserted[1]
 
         # EDGE: DRAIN PIPELINE
-        self.deciding = self.reading
-        self.reading = self.picked if issue else None
+        # A drain whose entry dies at its read edge or at the edge after it ends there with no write. Its slot is
+        # free for the next pick, and a promotion that claims it is not cleared by the dead entry's decision.
+        dropped = [stage for stage in (self.reading, self.picked if issue else None)
+                   if stage is not None and stage.slot in invalidated]
+        if dropped:
+            self.note("drain dropped")
+        self.deciding = None if self.reading in dropped else self.reading
+        self.reading = self.picked if issue and self.picked not in dropped else None
         # A pick whose entry dies at this edge is dropped, so that a promotion into the freed slot is not drained
         # with the old entry's indices.
         if next_picked is not None and next_picked.slot in invalidated:
@@ -329,8 +335,7 @@ class CachePorts:
         slot, entry, index = drain
         cycle = self.cycle
         if self.stash[slot] is not entry:
-            self.note("drain of a removed entry")
-            return None, [None, None], None
+            raise RuntimeError(f"cycle {cycle}: the deciding drain's entry has left stash slot {slot}")
         tag, session = entry.tag, entry.session
         if promotion is not None and promotion[0].digest == entry.digest:
             tag, session = promotion[0].epoch % 4, promotion[1]

@@ -68,7 +68,7 @@ class RowPorts:
         self.halves = [frozenset({(0, 0)})] * ROW_COUNTERS
         self.shadow = None
         self.active_key = None
-        self.key_epoch = 0
+        self.key_pending = False
         self.hasher = None
         self.pending = {}
         self.cfg_stage = (0, None, 0)
@@ -180,22 +180,26 @@ class RowPorts:
             outputs = RowOutputs(0, 0, self.rdata, self.swept_expect, ready)
 
         # epoch pin, judged by the register of its last value
-        if inputs.rst_n and ready and inputs.ep_epoch != self.last_pin_epoch:
+        epoch_moved = bool(inputs.rst_n) and inputs.ep_epoch != self.last_pin_epoch
+        if epoch_moved and ready:
             self._close_window(cycle)
             self.window = Window(cycle, inputs.ep_epoch)
             change = True
         else:
             change = False
-        if inputs.rst_n and not ready and self.ready_cycle is not None and inputs.ep_epoch != self.last_pin_epoch:
+        if epoch_moved and not ready and self.ready_cycle is not None:
             raise ValueError(f"cycle {cycle}: ep_epoch changed during the clearing sweep")
 
         # op taken in this cycle
+        # The key switch follows the changes of ep_epoch, because the 2-bit epoch comes round again after four of
+        # them. An op in the cycle of a change takes the switch itself.
+        switched = False
         if inputs.rst_n and inputs.op_valid and ready:
             if inputs.op_epoch != inputs.ep_epoch:
                 raise ValueError(f"cycle {cycle}: op epoch {inputs.op_epoch} differs from ep_epoch {inputs.ep_epoch}")
-            if inputs.op_epoch != self.key_epoch:
+            if self.key_pending or epoch_moved:
                 self._set_active(self.shadow_key())
-                self.key_epoch = inputs.op_epoch
+                switched = True
             h = self.hash(inputs.op_key)
             if inputs.op_query:
                 value = self.read_counter(h, inputs.op_epoch)
@@ -234,7 +238,7 @@ class RowPorts:
         if not inputs.rst_n:
             self.pending.clear()
             self.previous_op = None
-            self.key_epoch = 0
+            self.key_pending = False
             self.ready_cycle = None
             self.in_reset = True
             self.window = None
@@ -248,6 +252,7 @@ class RowPorts:
                 self.ready_cycle = cycle + READY_CYCLES
                 self.halves = [frozenset({(0, 0)})] * ROW_COUNTERS
             self.last_pin_epoch = inputs.ep_epoch
+            self.key_pending = (self.key_pending or epoch_moved) and not switched
 
         # ep_swept register
         if self.ready_cycle is not None and cycle + 1 >= self.ready_cycle:

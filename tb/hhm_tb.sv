@@ -175,6 +175,7 @@ module hhm_tb;
   // ACCESS AS THE CORE SEES IT
   logic apb_sync_first;
   logic apb_sync_second;
+  logic apb_running;      // the slave's register on the released reset
   bit access_busy;
   bit access_pickup_next;
   bit access_open;
@@ -501,11 +502,17 @@ module hhm_tb;
     end
   end
 
+  // The slave's pickup takes the reset from a register one edge behind the synchroniser. It still picks up at the
+  // first edge that sees the reset, and again from the second edge after the synchroniser releases it.
+  always @(posedge pclk) begin
+    apb_running <= apb_sync_second;
+  end
+
   // Pick-up edge
   always @(posedge pclk) begin
     if (access_pickup_next) begin
       access_pickup_next = 1'b0;
-      if (presetn) begin
+      if (apb_running) begin
         access_open = 1'b1;
         access_pickup_time = $realtime;
         access_edges = 0;
@@ -521,7 +528,8 @@ module hhm_tb;
   end
 
   // Access end
-  // The core performs an access abandoned by an APB reset once, so an abandoned write still counts.
+  // The core performs an access abandoned by an APB reset once, so an abandoned write still counts. An idle slave
+  // whose running register is still high picks up one more access, which the reset then abandons.
   always @(negedge pclk) begin
     #4.0;
     if (!presetn || !apb_sync_second) begin
@@ -529,7 +537,8 @@ module hhm_tb;
         access_ended = 1'b1;
         access_error = !access_write;
       end
-      access_busy = 1'b0;
+      access_pickup_next = !access_busy && apb_running && apb_psel;
+      access_busy = access_pickup_next;
     end else if (access_busy) begin
       if (apb_pready) begin
         access_ended = 1'b1;

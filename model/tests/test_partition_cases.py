@@ -117,6 +117,28 @@ def test_row_readback_and_key_switch_follow_the_configuration_register():
     assert row.shadow_key() >> 32 & 0xFFFFFFFF == 0x2222
 
 
+def test_row_key_switch_follows_changes_of_the_epoch_pin():
+    row = ready_row()
+    program(row, KEY, 0)
+    op(row, 1, 1, 0)
+    assert row.active_key == 0
+
+    # Four changes without an op bring ep_epoch back to the value of the last switch.
+    for epoch in (1, 2, 3, 0):
+        for _ in range(SWEEP_IDLE_LIMIT + 4):
+            row.step(RowInputs(ep_epoch=epoch))
+    op(row, 1, 1, 0)
+    assert row.active_key == KEY
+
+    # An op in the cycle of a change takes the switch, and later ops of the epoch keep the key.
+    program(row, KEY ^ 1, 0)
+    op(row, 1, 1, 1)
+    assert row.active_key == KEY ^ 1
+    program(row, KEY ^ 2, 1)
+    op(row, 1, 1, 1)
+    assert row.active_key == KEY ^ 1
+
+
 def test_row_stale_half_is_aged_by_full_sweeps():
     row = ready_row()
     program(row, KEY, 0)
@@ -325,6 +347,20 @@ def test_crossed_lookups_hold_a_drain_while_the_sweep_ends():
     blocker.wait_swept()
     assert case.model.occupancy() == 1
     assert case.model.events.get("drain blocked", 0) > 512
+
+
+def test_drain_that_dies_at_its_read_edge_leaves_its_slot_to_a_promotion():
+    case = generator.CacheCase("reuse", 15)
+    generator.cache_setup(case)
+    pool = generator.SlotPool(case)
+    for offset in (0, -1):
+        generator.reuse_round(case, pool, offset, False, True)
+        case.wait_swept()
+    assert case.model.events.get("drain dropped", 0) == 2
+    found = [(output.hit_found, output.hit_current, output.hit_session) for output in case.outputs if output.hit_valid]
+    # The last round's final lookups: the new flow, the dying flow, the evictor, the dying flow's neighbour in
+    # table 1, the new flow again and the holder of the dying flow's table-1 slot.
+    assert found[-6:] == [(1, 0, 39), (0, 0, 0), (1, 0, 23), (0, 0, 0), (1, 0, 39), (1, 0, 22)]
 
 
 def test_placed_row_flows_reach_their_counter():

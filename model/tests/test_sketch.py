@@ -199,6 +199,20 @@ def test_key_switch_at_the_first_op_of_the_new_epoch():
     assert model.step(Descriptor(flow, 1)).taken.row_hashes[1] == row_hash(KEYS[1], flow)
 
 
+def test_key_switch_after_four_and_eight_advances_without_an_op():
+    model = ready_model()
+    flow = random.Random(20).getrandbits(KEY_BITS)
+    assert model.step(Descriptor(flow, 10)).taken.row_hashes == tuple(row_hash(key, flow) for key in KEYS)
+    for advances, keys in ((4, NEW_KEYS), (8, KEYS)):
+        for row, key in enumerate(keys):
+            model.write_row_key(row, key)
+        for _ in range(advances):
+            advance(model)
+        taken = model.step(Descriptor(flow, 10)).taken
+        assert taken.epoch % 4 == 0
+        assert taken.row_hashes == tuple(row_hash(key, flow) for key in keys)
+
+
 def test_query_switches_the_key_too():
     model = ready_model()
     flow = random.Random(19).getrandbits(KEY_BITS)
