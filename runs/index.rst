@@ -437,3 +437,7 @@ Records:
   clock gate enables read to their causes, the core reset placed at the rows' pins, chains that end a domain's run
   off a first stage, late query-key gates, and one ``make signoff`` from a clean checkout whose top stopped in
   detailed route on one short (an attempt, on a branch)
+* ``2026-12-25-epoch-turn-repairs.rst``: the stash slot freed at the epoch turn, the row key switch after four
+  advances without an op and the APB slave's reset register read to their causes, fixed and tested, IR judged at SS,
+  the core reset placement and scan stitch rule written again, and one layout and sign-off of ``222d42f`` from a fresh
+  clone: the row signed off, the cache failed on clock-pin slew, the top met setup and hold with flat timing passing

@@ -10,30 +10,35 @@ queries of the sketch.
 The block has three levels: four hardened `sketch_row` partitions (16 two-port 128x64 SRAMs each), one hardened
 `flow_cache` partition (8 SRAMs) and the top `hhm_top`, 72 SRAM macros in all.
 
-![Placed top level](runs/hhm_top_place.png)
+![Top level in the run of 222d42f (final GDS)](runs/hhm_top_repairs_gds.png)
 
-The design is **not signed off**. Release 1.0 is the commit tagged `v1.0`; its figures come from one `make signoff`
-from a clean checkout of `49576d7` (the release run; the commits after it change documents, `signoff/pending`,
-`runs/` and two helper scripts that neither the build nor the run reads), described under "Release 1.0" below. In
-that run both partitions end SIGNOFF PASS (27 passed each), and the top ends SIGNOFF OPEN (25 passed): its IR row
-(sign-off's model of the partitions, a `tool:` row; the project's own check stands in and passes), one DRC marker
-at a clock gate's pin and two slews over 320 ps stay open. The ECO row ends SIGNOFF OPEN on equivalence, and the
-ECO top SIGNOFF FAIL on the base top's open items, for which `signoff/pending` had no rows under its name in that
-run. The flat clock tree misses its skew limit at SS (121.1 ps, at most 100), and the flat timing misses setup at
-SS by 15.8 ps on two paths into the cache. Each miss stands under "Open items" and, for the sign-off checks, in
-`signoff/pending`.
+The design is **not signed off**. After release 1.0 (the commit tagged `v1.0`, below) the RTL was mended for three
+faults: a promotion into a stash slot freed at the epoch turn was lost and the dead entry written back, the row keys
+did not switch after four advances (or a multiple of four) without an op, and the APB slave's pickup and hold
+registers could disagree on the reset's asynchronous assertion. The IR limit is now judged at SS (0.63 V), and the
+top places the core reset's synchroniser beside the rows and keeps scan runs off a synchroniser's first stage. One
+layout and sign-off of `222d42f` from a fresh clone with an empty build folder (run record "Stash slot at the epoch
+turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f") gave:
 
-Work after release 1.0 that is not on the main line: the partitions' timing views as tables over the input
-transition and a second ECO round at the top (branch `views-over-transition`), the V1 corner fix of the ECO
-route (branch `cut-corners`), and on top of both the core reset's synchroniser placed at the rows' reset pins, scan
-chains whose domain runs never end on a synchroniser's first stage, and the query key's clock gates one buffer late
-(branch `closure2`, `7ba7c2d`; `1b05cd8` takes the late gates out again). One `make signoff` from a clean checkout of `60958d4` missed setup at the top (-15.0
-ps at SS at the rows' reset input) and failed crossings on a scan stitch (run record "Views over the input
-transition, a second ECO round and V1 corners: an attempt"). One of `7ba7c2d` signed off both partitions again
-(SIGNOFF PASS, 27 passed each) and put the rows' reset inputs 348 ps inside their limit at placement, but its top
-stopped in detailed route on one short on M6, and its lookup key bus to the cache read -121.3 ps after the ECO
-repair in a continuation by hand (run record "Core reset beside the rows, chains off synchronisers and the query
-key's gates: a run of 7ba7c2d"). So none is merged, and the main line builds release 1.0 as it was.
+* `sketch_row` SIGNOFF PASS (27 passed).
+* `flow_cache` SIGNOFF FAIL (26 passed) on clock-pin slew, 67.5 ps at TT on 7 stash registers (at most 60).
+* `hhm_top` SIGNOFF FAIL (24 passed): setup +28.3 ps at SS and hold +10.3 ps at FF, crossings and DRC clean. It is
+  open on its IR row (sign-off's point model of the partitions, a `tool:` row; the project's own check stands in and
+  passes) and two slews over 320 ps, and fails on the cache's verdict and on the stale `hhm_top:drc` row that the run
+  found nothing under (since removed).
+* `sketch_row_eco` SIGNOFF OPEN (27 passed) on equivalence, as before, and `hhm_top_eco` SIGNOFF FAIL (26 passed):
+  setup +28.3 ps and hold +10.7 ps, open on IR and one of the top's two slews, and failed on the levels below it.
+* Own checks: flat timing passes (setup +7.4 ps at SS, +9.6 ps on the ECO design), the top IR check passes at 0.63 V
+  on both designs, and the flat clock tree misses its skew (319.6 ps at SS, of which the reset synchroniser's two
+  registers take 200 ps). The ECO's hand-off views were not written (below). In all, 21 of the run's 27 steps
+  passed.
+
+Each miss stands under "Open items" and in `signoff/pending`. The work after release 1.0 on branches
+`views-over-transition`, `cut-corners` and `closure2` (run records "Views over the input transition, a second ECO round
+and V1 corners: an attempt" and "Core reset beside the rows, chains off synchronisers and the query key's gates: a run
+of 7ba7c2d") is not in this repository. The reset placement and the scan stitch rule were written again on the main
+line; the partitions' views over the input transition, the second ECO round at the top and the V1 corner fix of the
+ECO route were not.
 
 ## Targets and measured results
 
@@ -50,20 +55,20 @@ estimates.
 | placed setup WNS at SS, sketch_row | no worse than -47 ps (5% of the period) | +17.9 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, flow_cache | no worse than -47 ps | +59.7 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, hhm_top | no worse than -47 ps | -1.0 ps with scan, on the routed row's views | runs/2026-12-21-top-placement.rst, `b08ea90` |
-| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +14.9 / +9.3 ps, flow_cache +7.4 / +10.6 ps, hhm_top +1.1 / +8.7 ps, sketch_row_eco +3.4 / +5.5 ps (setup at SS / hold at FF; release run of `49576d7`) | run record "Release runs: make signoff from a clean checkout", `runs/signoff.csv` |
-| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup -15.8 ps at SS in function mode (two endpoints into the cache), hold +8.7 ps at FF; every other item passes (release run of `49576d7`) | run record "Release runs: make signoff from a clean checkout" |
+| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +7.4 / +9.6 ps, flow_cache +25.1 / +10.4 ps, hhm_top +28.3 / +10.3 ps, sketch_row_eco +9.5 / +10.9 ps (setup at SS / hold at FF; run of `222d42f`) | run record "Stash slot at the epoch turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f", `runs/signoff.csv` |
+| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup +7.4 ps at SS, hold +9.6 ps at FF, every item passes (run of `222d42f`) | run record "Stash slot at the epoch turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f" |
 | synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 21,460 first, 22,183 now (registered key switch) | run record "Partitions signed off" |
 | synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,846 at STASH_DEPTH 17 | run record "Partitions signed off" |
 | synthesised cells, hhm_top own logic | estimate 13,000, planned 26,000 | 15,846 | runs/2026-12-21-top-placement.rst |
 | starting utilization | sketch_row 52%, flow_cache 54% | 53.1% (missed, frozen outline), 53.9% (`checks/targets`, `d86f381`) | run record "Partitions signed off" |
 | top aspect and channels | 2:1, channels at most 12 um | 2.000:1, channels 10.76 to 11.54 um (`checks/targets`) | runs/2026-12-21-top-placement.rst |
-| SLVT share | at most 25% of cells | row 0.7%, cache 0.6%, top 3.3% of the final cells (`checks/targets` on the final databases, release run of `49576d7`) | run record "Release runs: make signoff from a clean checkout" |
+| SLVT share | at most 25% of cells | row 0.8%, cache 0.5%, top 3.3% of the final cells (`checks/targets` on the final databases, run of `222d42f`) | run record "Stash slot at the epoch turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f" |
 | mutants | 26 of 30, 14 of 20 at every level | top 26 and 16 (`8f7be2a`, one equivalent survivor argued), row 28 and 19, cache 30 and 17 | runs/2026-12-21-mutants.rst, run record "Top: descriptor event register and the decision enables" |
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 99.0% of branches over the 46 runs of every bench, the ECO's included (`f4bd976`) | `checks/coverage`, run record "Top: descriptor event register and the decision enables" |
-| routing | no overflow, no router violation | 0 and 0 at every level (release run of `49576d7`) | run record "Release runs: make signoff from a clean checkout" |
-| DRC | none | row 0, cache 0; top 1 (V1.S.2 at a clock gate's pin, open) (release run of `49576d7`) | `runs/signoff.csv`, run record "Release runs: make signoff from a clean checkout" |
-| IR drop | 1% in each partition, 2% at the top, 3% on a rail | row 0.431%, cache 0.328%; top 7.06% in sign-off 1.6d (open, a `tool:` row: its point model of the partitions); `make check-top-ir`, which stands in: top 1.206% on VDD and 0.387% on VSS, 1.637% and 0.818% with the row (release run of `49576d7`) | run records "Top IR check: the own cells at the workload's power", "Release runs: make signoff from a clean checkout" |
-| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 452.2 ps and 121.1 ps at SS (skew open), 283.8 ps and 77.7 ps at FF; clock-pin slew at most 34.3 ps at TT at the top (at most 60) (release run of `49576d7`) | run records "Clock structure", "Release runs: make signoff from a clean checkout" |
+| routing | no overflow, no router violation | 0 and 0 at every level (run of `222d42f`) | run record "Stash slot at the epoch turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f" |
+| DRC | none | row 0, cache 0, top 0 (run of `222d42f`) | `runs/signoff.csv`, run record "Stash slot at the epoch turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f" |
+| IR drop, at SS (0.63 V) | 1% in each partition, 2% at the top, 3% on a rail | row 0.582%, cache 0.404%; top 8.609% in sign-off 1.6d (open, a `tool:` row: its point model of the partitions); `make check-top-ir`, which stands in: top 1.183% on VDD and 0.460% on VSS, 1.765% and 1.042% with the row (run of `222d42f`) | run record "Stash slot at the epoch turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f", run record "Top IR check: the own cells at the workload's power" |
+| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 479.6 ps and 319.6 ps at SS (skew open; 119.1 ps without the reset synchroniser's two registers), 307.3 ps and 206.9 ps at FF; clock-pin slew at most 44.8 ps at TT at the top, 67.5 ps in the cache (at most 60, open) (run of `222d42f`) | run record "Stash slot at the epoch turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f" |
 
 ## Using the repository
 
@@ -137,7 +142,7 @@ Release 1.0 is tagged `v1.0`. Its results come from one `SIGNOFF_FLAGS=--record 
 `49576d7` with an empty `build/` folder (15:11 to 19:05, run record "Release runs: make signoff from a clean
 checkout"). The commits from `49576d7` to the tag change documents, `signoff/pending`, `runs/` and two helper
 scripts that neither the build nor the run reads (`checks/bad_inputs/scale_spef_caps.py`,
-`flow/scripts/render_gds.py`); `runs/signoff.csv` is the run's own record. An earlier clean run of `c3edb17` (same
+`flow/scripts/render_gds.py`); `runs/signoff.csv` at the tag is the run's own record (it now holds the run of `222d42f`). An earlier clean run of `c3edb17` (same
 partitions, the top before the clock and transition fixes) is in the same run record.
 
 ![Top level of release 1.0 (final GDS)](runs/hhm_top_release_gds.png)
@@ -167,68 +172,36 @@ Not signed off:
 
 ## Open items
 
-Each stands in `signoff/pending` (the sign-off checks and targets) or here (the own checks), with its figure from
-the release run of `49576d7` unless it says otherwise; the run records give the causes.
+Each stands in `signoff/pending` (the sign-off checks and targets) or here (the own checks), with its figure from the
+run of `222d42f` (run record "Stash slot at the epoch turn, row keys after four advances, the APB reset register and IR at SS: a run of 222d42f") unless it says otherwise; the run records give the causes.
 
-* `sketch_row` starting utilization: 53.14% at floorplan against 52% +-0.5. The locked die-area goal holds the outline,
-  and the RTL change after freeze added 1,233 cells, so both can't hold.
-* `hhm_top` ir: a `tool:` row. Sign-off 1.6d puts each partition's whole power at one node at its centre (7.06% on
-  VDD and 6.95% on VSS, both at `u_row1`'s centre; 10.55% on `d2d2f00`'s top). `make check-top-ir` stands in on both
-  rails, with each partition's power over its M6-M7 via arrays and the top's own cells at the power of the top's
-  sign-off run, and passes: 1.206% on VDD and 0.387% on VSS for the top, 1.637% and 0.818% with the row's 0.431%
-  (run records "Top IR check: the own cells at the workload's power", "Release runs: make signoff from a clean
-  checkout"). The targets check reads sign-off's figure, so its two IR rows stay open too.
-* `hhm_top` drc: one V1.S.2 marker at (430.98, 68.75), at the `CLK` pin of an `ICGx8DC_ASAP7_75t_L` clock gate: the
-  router's access via stands 20.6 nm corner to corner from the cut that the pin itself carries (at most 23), a rule
-  that the technology LEF does not give the router. The fix, on branch `cut-corners` and not yet in a run of the
-  whole flow: the ECO route blocks each such via and routes its net again. Its search finds exactly the three
-  markers of both release runs and none in the partitions, and on a copy of the release top it rerouted the one
-  net with no router violation and no such via left (the deck was not run on that copy).
-* `hhm_top` electrical: two wires over 320 ps at every corner, `wire17832/A` (369.4 ps at SS, 207 um along the
-  south channel) and `pinbuf_3/A` (337.1 ps, 150 um along the north edge to the buffer at a row's configuration
-  pin). Neither was over its limit when the ECO repair ran, which split every wire still over it; both became so
-  in the ECO route after it. The second ECO round on branch `views-over-transition` reads the routed nets again:
-  in the attempt's run the final top had no slew over its limit.
-* Flat timing (`checks/flat_timing`, own check): setup -15.8 ps at SS in function mode, from `op_key[160]_reg` to
-  the cache's `input_key[160]_reg`, and -2.8 ps on bit 194; the top alone meets them (+1.1 ps is its worst). A
-  partition's timing view is written with no driving cell at its inputs (the abstract stage drops every
-  `set_driving_cell`, because the timing model counts the clock port's driver into every arc), so its input setup
-  leaves out the top driver's resistance through the partition's own input wire and the slope at the pin. The
-  top's buffers at slow partition inputs closed the row input that the first release run missed (-7.7 ps, 269 ps
-  at the pin); the cache's lookup key bits, already behind a `BUFx4f` at the pin, are 17 ps later than the view.
-  Written at set input transitions, the cache's view moves by 17 ps of setup at 50 ps and 47 ps at 200 ps; a view
-  merged into tables over the transition reads the path at -4.3 ps on the release top, and about 11.5 ps of the
-  miss stays unexplained. The tables are on branch `views-over-transition`; in the attempt's run the cache's inputs passed flat, and the rows' reset
-  fan-out missed by 35.0 ps instead (below).
-* Flat clock tree (`checks/clock_tree`, own check): skew 121.1 ps at SS (at most 100), 77.7 ps at FF; insertion
-  452.2 ps at SS. The top's own sinks arrive from 331.2 to 413.3 ps and the rows' from 370.6 to 452.2 ps; each row
-  spreads 69 ps inside, each tail a clock gate or level buffer that the row's tree clocks early or late (run record
-  "Partitions rebuilt on an empty build folder"). No fix was tried. The clock-tree stage balances the branches on
-  placement parasitics, which overstate the top's own groups by 80 to 97 ps and the rows' branches by 53 to 68 ps
-  against the routed top, and the east group alone spreads 82 ps (run record "Views over the input transition, a
-  second ECO round and V1 corners: an attempt").
-* Found in the attempts on branches `views-over-transition` and `closure2` (run records "Views over the input
-  transition, a second ECO round and V1 corners: an attempt" and "Core reset beside the rows, chains off
-  synchronisers and the query key's gates: a run of 7ba7c2d"), not on the main line's build:
-  * the rows' reset input `rst_n` asks 184 to 234 ps of setup, and the top brought the core reset 370 um across
-    the die to it (-15.0 ps at the pin, -35.0 ps flat); on `closure2` the synchroniser stands at the rows' pins
-    (+348 to +358 ps at placement), not yet read after routing;
-  * the scan stitch put the APB ready synchroniser's first stage before a lock-up latch (crossings fails); on
-    `closure2` no domain run ends on a first stage, and the crossings check has not run on it;
-  * the query key's clock gate enables cross the die from the register file's decode in one cycle (-11.2 ps at SS,
-    -47.8 ps at global route without the late gates); the late gates on `closure2` came with lookup key bits
-    131 and 244 ps worse at global route (the two bits read), 10 ps of it from the launch clock and the rest from the
-    repair's buffering, and `1b05cd8` takes them out;
-  * the middle channel is at full use along its length at global route, and the lookup key and op key bits to
-    the cache and the rows run through wire buffers with segments of 100 to 180 ps there (-121.3 ps after the ECO repair in `7ba7c2d`'s continuation);
-  * detailed route of `7ba7c2d`'s top ended on one short on M6 at `u_row2`'s west edge (`op_key[178]`), which
-    routing the net again did not clear, and the route stage has no way past such a marker;
-  * about 11.5 ps of the cache input's flat miss is not explained by the views, and the release views'
-    clock-to-output figures are 11.7 ps later than a session that reads the abstract stage's SPEF alone writes.
-* The aging ECO: the ECO row's equivalence leaves the untouched key hash's 95 registers undecided (`sketch_row_eco`
+* `flow_cache` clocks: clock-pin slew 67.5 ps at TT (at most 60) on 7 of 2,847 pins, at the stash's entry registers.
+  A clock gate that keeps at most 16 registers stays where placement put it, beside its enable logic, and drives
+  registers up to 44 um away over its own wire. A trial that moved each gate to its registers' centre read 96.4 ps
+  at a gate whose registers spread over 59 um, so the fix needs the gates' registers held together as well, and the
+  top must then be laid out again on the new cache.
+* `hhm_top` ir: a `tool:` row. Sign-off 1.6d puts each partition's whole power at one node at its centre (8.609% on
+  VDD and 8.475% on VSS at SS). `make check-top-ir` stands in at 0.63 V, with each partition's power over its M6-M7
+  via arrays and the top's own cells at the power of the top's sign-off run, and passes: 1.183% on VDD and 0.460% on
+  VSS for the top, 1.765% and 1.042% with the row's 0.582%. The targets check reads sign-off's figure, so its two IR
+  rows stay open too.
+* `hhm_top` electrical: two wires over 320 ps at every corner, `wire10219/A` (457.8 ps at SS) and `wire11689/A`
+  (331.8 ps). Neither was over its limit when the ECO repair ran, and both became so in the ECO route after it, as
+  in release 1.0. A second repair on the routed nets is the known fix (run record "Views over the input transition, a
+  second ECO round and V1 corners: an attempt"); it is not in this repository.
+* `hhm_top` SIGNOFF FAIL, beyond its open rows: its levels check fails on the cache's verdict, and its DRC check
+  failed on the stale `hhm_top:drc` row, under which the run found no marker (removed after the run).
+* Flat clock tree (`checks/clock_tree`, own check): skew 319.6 ps at SS (at most 100) and 206.9 ps at FF. The core
+  reset's two synchroniser registers, which the placement now puts in the middle channel beside the rows' reset pins,
+  are clocked at 160.0 ps at SS by a short branch of their own, while every other sink arrives from 360.5 to 479.6 ps
+  (119.1 ps). The clock-tree stage does not balance them. Before the move the skew was 121.1 ps (release run).
+* The aging ECO: the ECO row's equivalence leaves 91 registers of the untouched key hash undecided (`sketch_row_eco`
   SIGNOFF OPEN, the project's own comparison proves them, run record "Row ECO at the count select"). The ECO top
-  carries the base top's layout and so its open items; `signoff/pending` has its rows under `hhm_top_eco` since the
-  release run, which had none and so read FAIL where the base reads OPEN.
+  carries the base top's layout and so its open items. In the run, a `make handoff-eco` started while the ECO top's
+  layout was still running in the same folder and began to redo its last stages; it was stopped, so the ECO's
+  hand-off views were not written (the ECO top's own final database came from the layout run before it).
+* `sketch_row` starting utilization: 53.21% at floorplan against 52% +-0.5. The locked die-area goal holds the
+  outline, and the RTL change after freeze added 1,233 cells, so both can't hold.
 * Own checks: the flat clock-tree and flat timing checks have failed on an edited copy of good inputs, on missing
   inputs and on real figures over their limits (run record "Release runs: make signoff from a clean checkout"). The
   coverage bar is met by most single top-bench runs (run record "Own checks on bad inputs").
@@ -236,3 +209,8 @@ the release run of `49576d7` unless it says otherwise; the run records give the 
   epoch advance (the status register shows it) and holds the stash's drains, so that new flows are dropped once the
   stash is full (section "Sweep time"), and an eviction chain that reaches eight moves loses its last entry until that
   flow crosses the threshold again (section "Drain and eviction").
+* Found earlier and not read again in this run: about 11.5 ps of the cache input's flat miss in release 1.0 was not
+  explained by the views, and the release views' clock-to-output figures are 11.7 ps later than a session that reads
+  the abstract stage's SPEF alone writes (run record "Views over the input transition, a second ECO round and V1
+  corners: an attempt"). The middle channel is at full use at global route (run record "Core reset beside the rows, chains off
+  synchronisers and the query key's gates: a run of 7ba7c2d").
