@@ -33,7 +33,8 @@ turn, row keys after four advances, the APB reset register and IR at SS: a run o
   registers take 200 ps). The ECO's hand-off views were not written (below). In all, 21 of the run's 27 steps
   passed.
 
-Each miss stands under "Open items" and in `signoff/pending`. The work after release 1.0 on branches
+The commits after `222d42f` change only `signoff/pending`, the README and `runs/`. Each miss stands under "Open
+items" and in `signoff/pending`. The work after release 1.0 on branches
 `views-over-transition`, `cut-corners` and `closure2` (run records "Views over the input transition, a second ECO round
 and V1 corners: an attempt" and "Core reset beside the rows, chains off synchronisers and the query key's gates: a run
 of 7ba7c2d") is not in this repository. The reset placement and the scan stitch rule were written again on the main
