@@ -693,8 +693,9 @@ APB reset alone
   access in flight is abandoned.
 * The slave's pickup and its hold registers take the reset from one register, one ``pclk`` edge later. If
   ``presetn`` falls before the ``pclk`` edge ahead of the one that would pick the access up, the core never sees it.
-  If it falls later, the core performs the access exactly once, so a write takes effect. The exception is an access
-  whose request is still held back for the acknowledge of an earlier abandoned access, which the core never sees.
+  If it falls later and ``apb_psel`` is still high at that edge, the core performs the access exactly once, so a write
+  takes effect. The exception is an access whose request is still held back for the acknowledge of an earlier
+  abandoned access, which the core never sees.
 * After the reset the slave starts an access only once the acknowledge of the abandoned one has fallen, so it never
   takes an old acknowledge or response. This relies on ``clk`` running during the APB reset and being at least four
   times as fast as ``pclk``.
