@@ -49,7 +49,7 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tr
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous assertion, released through a two-flop reset synchroniser in each domain"
+reason = "released through a two-flop reset synchroniser in each domain; asserted at any time, which is safe because the APB slave's pickup and its hold registers take the asserted reset from one register (running), and the core's response registers have no reset and load at the same edge as the acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"

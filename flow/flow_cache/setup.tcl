@@ -34,6 +34,13 @@ set cts_cluster_size 10
 set cts_cluster_diameter 15       ;# um
 set cts_gate_sinks 16             ;# registers behind one clock gate
 set cts_gate_cell ICGx8DC_ASAP7_75t_L
+# Placement leaves a gate of nine stash registers beside its enable logic, up to 34 um from its registers'
+# centre, which spread over up to 42 um (half-perimeter). Left there, the gate of entry 6's index1 bits drove
+# registers 43.7 um away over its own wire, and sign-off's clocks check read 67.5 ps of slew at TT (at most 60).
+# A gate moved to the centre of twelve registers spread over 59 um read 96.4 ps. So every gate's registers are
+# split into groups of at most 25 um, and each gate or copy stands at its group's centre.
+set cts_sink_span 25              ;# um, half-perimeter of the registers behind one gate or level buffer
+set cts_gate_reach 10             ;# um, from a gate to its registers' centre
 set cts_late_gates {}
 set cts_hold_margin 15            ;# ps, for the gap between placement and extracted parasitics
 set setup_margin 20               ;# ps, in every setup repair after the tree, for the same gap

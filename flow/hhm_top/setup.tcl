@@ -34,6 +34,10 @@ set cts_gate_cell ICGx8DC_ASAP7_75t_L
 set cts_sink_span 50              ;# um, half-perimeter of the registers behind one gate or level buffer
 set cts_late_gates {}
 set cts_balance_step 25.0         ;# ps, about one BUFx12 at SS
+# The core reset's synchroniser stands in the middle channel beside the rows' reset pins, and the tree builder
+# gave its two registers a short branch of their own: flat timing clocked them at 160.0 ps at SS, and every
+# other sink at 360.5 to 479.6 ps.
+set cts_early_limit 60.0          ;# ps before the median arrival of a clock's registers
 set cts_hold_margin 15            ;# ps, for the gap between placement and extracted parasitics
 set setup_margin 20               ;# ps, in every setup repair after the tree, for the same gap
 set repair_slew_margin 20         ;# %, below the slew and capacitance limits

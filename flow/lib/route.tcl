@@ -3,10 +3,14 @@
 # the registers, and its enable loses that time. Such a gate is copied, one copy to each group of at most
 # max_sinks nearby registers, so that every copy can drive its registers without a tree. A level may also
 # bound a group's half-perimeter (max_span, um; 0 leaves it free): a gate's registers that placement spreads
-# over a long span are driven over a long wire of the gate's own, with no tree buffer on it.
-proc split_clock_gates {max_sinks {max_span 0}} {
+# over a long span are driven over a long wire of the gate's own, with no tree buffer on it. With reach above 0
+# (um), a gate that keeps all its registers also moves to their centre when it stands further from it than
+# that: placement leaves it beside its enable logic, and its own wire then runs the whole way to them.
+proc split_clock_gates {max_sinks {max_span 0} {reach 0}} {
   set block [ord::get_db_block]
   set span [ord::microns_to_dbu $max_span]
+  set reach [ord::microns_to_dbu $reach]
+  set moved 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -21,6 +25,15 @@ proc split_clock_gates {max_sinks {max_span 0}} {
     }
     set groups [split_by_location $sinks $max_sinks $span]
     if {[llength $groups] <= 1} {
+      if {$reach > 0 && [llength $sinks]} {
+        lassign [sink_centre $sinks] x y
+        lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          incr moved
+        }
+      }
       continue
     }
     set index 0
@@ -40,18 +53,26 @@ proc split_clock_gates {max_sinks {max_span 0}} {
           [lindex $sink 0] connect $net
         }
       }
-      set x_sum 0.0
-      set y_sum 0.0
-      foreach sink $group {
-        set x_sum [expr {$x_sum + [lindex $sink 1]}]
-        set y_sum [expr {$y_sum + [lindex $sink 2]}]
-      }
-      $copy setLocation [expr {round($x_sum / [llength $group])}] [expr {round($y_sum / [llength $group])}]
+      $copy setLocation {*}[sink_centre $group]
       $copy setPlacementStatus PLACED
       incr index
     }
     puts "[$inst getName]: [llength $sinks] registers over $index gates"
   }
+  if {$reach > 0} {
+    puts "Moved $moved clock gates to the centre of their registers"
+  }
+}
+
+# Centre of a list of {item x y}, in database units.
+proc sink_centre {items} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach item $items {
+    set x_sum [expr {$x_sum + [lindex $item 1]}]
+    set y_sum [expr {$y_sum + [lindex $item 2]}]
+  }
+  return [list [expr {round($x_sum / [llength $items])}] [expr {round($y_sum / [llength $items])}]]
 }
 
 # Halves a list of {item x y} across its longer side until every part has at most size items and, when span
@@ -683,6 +704,82 @@ proc balance_clock_branches {groups pins block_masters master_name step {offsets
     }
   }
   error "the clock branches did not balance in 20 rounds"
+}
+
+# EARLY SINKS
+# The tree builder can leave a few registers on a short branch of their own, near a root, far ahead of the
+# rest of their clock's sinks: at the top, the core reset's two synchroniser stages, which placement puts in
+# the middle channel, were clocked 200 ps before every other register. Each round measures the arrival of
+# every register clock pin at the slow corner, the blocks left out, and each leaf net whose pins arrive more
+# than limit ps before their clock's median gets a chain of buffers (about step ps each) between it and those
+# pins, enough to bring them to one buffer before the median.
+proc delay_early_sinks {block_masters master_name step limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  for {set round 0} {$round < 8} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals {}
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] in $block_masters} {
+        continue
+      }
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {[llength $clocks] != 1} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend arrivals $clocks $arrival
+      lappend pins [list $clocks $arrival [sta::sta_to_db_inst $cell] [get_property $pin lib_pin_name]]
+    }
+    set medians {}
+    dict for {clock values} $arrivals {
+      set sorted [lsort -real $values]
+      dict set medians $clock [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+
+    # early pins by leaf net
+    set early {}
+    foreach pin $pins {
+      lassign $pin clock arrival inst name
+      set median [dict get $medians $clock]
+      if {$arrival < $median - $limit} {
+        set iterm [$inst findITerm $name]
+        set net [$iterm getNet]
+        dict lappend early [$net getName] [list $iterm [expr {$median - $arrival}]]
+      }
+    }
+    if {![dict size $early]} {
+      puts "Early sinks: none after $round rounds, $count buffers"
+      return
+    }
+    dict for {net_name members} $early {
+      set net [$block findNet $net_name]
+      set iterms [lmap member $members {lindex $member 0}]
+      set lag [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+      set stages [expr {max(1, int(ceil($lag / $step)) - 1)}]
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+      }
+      set x [expr {$x_sum / [llength $iterms]}]
+      set y [expr {$y_sum / [llength $iterms]}]
+      set loads $iterms
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [insert_clock_buffer $loads $net $master "clkdelay_early_[incr count]" $x $y]
+        set loads [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+      }
+      puts [format "Early sinks, round %d: %d pins on %s, %.1f ps before the median, %d buffers" $round \
+        [llength $iterms] $net_name $lag $stages]
+    }
+  }
+  error "the early clock sinks did not reach the median in 8 rounds"
 }
 
 # The trunk runs from the clock port through the repair buffers to the group roots and the block pins.

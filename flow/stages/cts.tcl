@@ -9,10 +9,15 @@ set_dont_use $kit_dont_use
 
 # CLOCK GATES
 # A level may bound the half-perimeter of the registers behind one gate or level buffer (cts_sink_span, um).
+# A level may also move a gate that keeps all its registers to their centre when it stands further away than
+# cts_gate_reach (um).
 if {![info exists cts_sink_span]} {
   set cts_sink_span 0
 }
-split_clock_gates $cts_gate_sinks $cts_sink_span
+if {![info exists cts_gate_reach]} {
+  set cts_gate_reach 0
+}
+split_clock_gates $cts_gate_sinks $cts_sink_span $cts_gate_reach
 resize_clock_gates $cts_gate_cell
 
 # TEST ENABLES
@@ -62,6 +67,12 @@ if {[llength $block_clocks] && [info exists clock_groups]} {
 } elseif {[llength $block_clocks]} {
   feed_block_clocks $block_clocks clk $cts_root_buffer
   balance_block_clocks $block_clocks clk $block_masters $cts_root_buffer $cts_balance_step
+}
+
+# EARLY SINKS
+# A level may bring registers that arrive more than cts_early_limit (ps) before their clock's median up to it.
+if {[info exists cts_early_limit]} {
+  delay_early_sinks $block_masters $cts_root_buffer $cts_balance_step $cts_early_limit
 }
 
 # TRUNK
