@@ -46,6 +46,12 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 set route_guard_layer M8          ;# global route only: keeps M7 open over the partitions, see the groute stage
 set routing_adjustment 0.25       ;# share of each layer's tracks held back from global route
+# The middle channel is at full use in the horizontal direction. On the cache of faabb4e, the first global route
+# with 0.25 on every layer left 28 of overflow after three extra iterations, all horizontal, in the gcell row at
+# y 107.73 to 108.3 um along the channel (capacity 20, usage 21), and with 100 allowed the router slowed to two
+# minutes an iteration past the 45th without clearing it. With 0.2 on the horizontal layers, three iterations
+# left none.
+set routing_layer_adjustments {M2 0.2 M4 0.2 M6 0.2}
 # The top lost 32 ps of hold at FF between global route (+10.1 ps) and the extracted final (-21.8 ps), on the
 # scan inputs into the partitions. A 40 ps margin here met 4,145 endpoints and ran out of buffers (RSZ-0060
 # at 6,305), so the margin stays at 10 ps and the ECO stage repairs hold on the extracted parasitics.

@@ -11,6 +11,12 @@ set_dont_use $kit_dont_use
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+# A level may hold back another share on some layers (routing_layer_adjustments: a layer and its share each).
+if {[info exists routing_layer_adjustments]} {
+  foreach {layer share} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 # The global router closes its top signal layer over a block whose next layer down is obstructed, as if the
 # layer were boxed in from above and below, which shuts M7 over the top's partitions. A level that routes
 # over its blocks names a guard layer (route_guard_layer): the range then reaches it, at no capacity, so that
