@@ -380,6 +380,26 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - not run
      - 100,926
+   * - cache gates at their registers, early sinks delayed, top (sign-off's extracted parasitics)
+     - ``8bc8b79``
+     - ``hhm_top``
+     - final, SIGNOFF OPEN (ir, electrical)
+     - +8.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 100,926
+   * - cache gates at their registers, cache (sign-off)
+     - ``8bc8b79``
+     - ``flow_cache``
+     - final, SIGNOFF PASS
+     - +20.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,472
 
 Records:
 
@@ -441,3 +461,7 @@ Records:
   advances without an op and the APB slave's reset register read to their causes, fixed and tested, IR judged at SS,
   the core reset placement and scan stitch rule written again, and one layout and sign-off of ``222d42f`` from a fresh
   clone: the row signed off, the cache failed on clock-pin slew, the top met setup and hold with flat timing passing
+* ``2026-12-25-cache-gates-early-sinks.rst``: the cache's clock gates moved to their registers and held within 25 um,
+  the reset synchroniser's early clock delayed by a buffer chain, the top's global route on the horizontal layers,
+  and one ``make signoff`` of ``8bc8b79``: both partitions signed off, the top and the ECO top open on IR and three
+  slews only, both hand-off sets written, the flat skew at 137.4 ps and flat setup missed by 4.3 ps
