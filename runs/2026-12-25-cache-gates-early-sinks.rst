@@ -73,12 +73,11 @@ The run
 -------
 
 ``SIGNOFF_FLAGS=--record make signoff`` (``checks/signoff.sh``) ran in the main checkout with the build folder of the
-partitions' layout, from 21:23 to 00:04. The partitions had been laid out from synthesis with the files of ``faabb4e`` (19:43 to
-20:32), and the top was laid out from synthesis in this run; the top's first global route at
-``faabb4e`` was stopped as above and the run started again at ``8bc8b79``. The only later change that a stage reads is
-that commit's global route stage, under which the partitions' global route ran again and gave the same databases
-(their later stages did not rerun). The top's other stages before the global route gave byte-identical databases to
-the stopped run's.
+partitions' layout, from 21:23 to 00:04. The partitions had been laid out from synthesis with the files of ``faabb4e``
+(19:43 to 20:32), and the top was laid out from synthesis in this run; the top's first global route at ``faabb4e`` was
+stopped as above and the run started again at ``8bc8b79``. The only later change that a stage reads is that commit's
+global route stage, under which the partitions' global route ran again and gave the same databases (their later stages
+did not rerun). The top's clock-tree database was byte-identical to the stopped run's.
 
 The cache's sign-off in the run failed only on its pending row for the clock-pin slew, under which nothing failed
 ("nothing fails under the pending row flow_cache:clocks: remove the row"). The row was removed (``78b0a19``) and the
