@@ -22,9 +22,9 @@ cache now holds each gate's registers within 25 um (half-perimeter, ``cts_sink_s
 10 um (``cts_gate_reach``). At its tree stage the cache has 210 gates (145 with the split by count alone), 16 moved and 31 split, and no
 register is more than 18.6 um from its gate.
 
-The rows and the top keep their settings. Every gate of the row has more than 16 registers (19 to 307 at
-placement), and every top gate but two (16 and 8 registers, within 11.3 um of them) as well, so the split already
-put each copy at its registers' centre.
+The rows and the top keep their settings. Every gate of the row has more than 16 registers (19 to 307 at this run's
+placement), and so has every top gate but two (16 and 8 registers, within 11.3 um of them, read on the top placement
+of the run of ``222d42f``), so the split already put each copy at its registers' centre.
 
 The reset synchroniser's clock
 ------------------------------
