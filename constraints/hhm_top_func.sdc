@@ -42,16 +42,22 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
+# The block's budgets count from the mean clock arrival over all its registers, the partitions' as well. The
+# top sees only its own registers, which the tree clocks earlier than the partitions' on average, so the top's
+# flow adds that gap (flat_input_gap, in its setup) to the functional inputs' budgets. Sign-off and the flat
+# timing read the budgets as they stand.
+set flat_gap [expr {[info exists ::flat_input_gap] ? $::flat_input_gap : 0}]
+
 # descriptor, west edge
 set descriptor [get_ports {desc_valid desc_data*}]
-set_input_delay {*}$core -max 425 $descriptor
+set_input_delay {*}$core -max [expr {425 + $flat_gap}] $descriptor
 set_input_delay {*}$core -min 0 $descriptor
 
 # mirror, east edge
 set mirror [get_ports {mir_valid mir_data*}]
 set_output_delay {*}$core -max 515 $mirror
 set_output_delay {*}$core -min 0 $mirror
-set_input_delay {*}$core -max 515 [get_ports mir_credit]
+set_input_delay {*}$core -max [expr {515 + $flat_gap}] [get_ports mir_credit]
 set_input_delay {*}$core -min 0 [get_ports mir_credit]
 
 # APB, south edge

@@ -1,6 +1,14 @@
 set design hhm_top
 set block_masters {sketch_row flow_cache}
 
+# PORT BUDGETS
+# The SDC's input budgets count from the mean clock arrival of all the block's registers. The top's flow sees
+# only its own, whose mean in the flat timing of the run of 8bc8b79 was 396.3 ps at SS against 430.6 ps over
+# all 14,802 sinks. The top's reference register arrived there 33.2 ps before the flat one, so the inputs
+# from desc_valid to the op_key registers missed flat setup by 4.3 ps while the top alone had them about
+# 29 ps to spare. The flow adds the gap to the functional inputs' budgets.
+set flat_input_gap 35             ;# ps
+
 # SYNTHESIS
 set synth_period 943
 set synth_blackboxes {sketch_row flow_cache}
@@ -37,7 +45,11 @@ set cts_balance_step 25.0         ;# ps, about one BUFx12 at SS
 # The core reset's synchroniser stands in the middle channel beside the rows' reset pins, and the tree builder
 # gave its two registers a short branch of their own: flat timing clocked them at 160.0 ps at SS, and every
 # other sink at 360.5 to 479.6 ps.
-set cts_early_limit 60.0          ;# ps before the median arrival of a clock's registers
+# With the synchroniser mended, flat timing of the run of 8bc8b79 clocked the top's registers at 351.9 to
+# 427.7 ps at SS (median 400.4 ps) and the partitions' at up to 489.3 ps: the flat skew of 137.4 ps came from
+# the top's early tail, 487 registers below 375 ps, mostly statistics and query counters. A limit of 25 ps
+# brings that tail up to about one buffer's delay below the median.
+set cts_early_limit 25.0          ;# ps before the median arrival of a clock's registers
 set cts_hold_margin 15            ;# ps, for the gap between placement and extracted parasitics
 set setup_margin 20               ;# ps, in every setup repair after the tree, for the same gap
 set repair_slew_margin 20         ;# %, below the slew and capacitance limits

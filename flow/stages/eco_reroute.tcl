@@ -12,19 +12,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # The router can stop with DRT-1231 (a pin without an access point) on a net that was not touched. The nets
-# that the message names lose their wires too, and the route runs again.
+# that the message names lose their wires too, and the route runs again. The router names the pin as
+# "Pin INSTANCE/PIN does not have access point", with the instance's name as the database holds it (brackets
+# escaped, dots kept), so the name is taken whole up to its last slash.
 proc message_nets {message} {
   set block [ord::get_db_block]
   set nets {}
-  foreach word [regexp -all -inline {[^\s(),.]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
+  foreach {match word} [regexp -all -inline {Pin (\S+) does not have access point} $message] {
+    set net NULL
+    if {[regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
       set inst [$block findInst $inst_name]
       if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
         set net [[$inst findITerm $pin] getNet]
       }
     }
-    if {$net ne "" && $net ne "NULL" && $net ni $nets} {
+    if {$net eq "NULL"} {
+      puts "eco_reroute: no net found for the pin $word"
+      continue
+    }
+    if {$net ni $nets} {
       lappend nets $net
     }
   }
