@@ -207,16 +207,27 @@ build/$(1)/final.gds: build/$(1)/gds.stamp
 endef
 
 # Every level's routed database is repaired on extracted parasitics (flow/stages/eco.tcl) before the final
-# stage.
+# stage; the top's then gets threshold-voltage swaps alone (eco_vt, below).
 FINAL_SOURCE_sketch_row = eco
 FINAL_SOURCE_flow_cache = eco
-FINAL_SOURCE_hhm_top = eco
+FINAL_SOURCE_hhm_top = eco_vt
 
 # The top's setup repair stopped in its first move under the incremental global route (GRT-0703), as the ECO
 # row's had, so the top takes the ECO level's repair, with a global route of the whole top for the changed nets.
 ECO_REPAIR_hhm_top = eco_repair
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# After its ECO route the top repairs setup once more on the extracted parasitics, by threshold-voltage swaps
+# alone (flow/stages/eco_vt.tcl, margin in flow/hhm_top/eco_vt.tcl), so that no wire is routed again.
+build/hhm_top/eco_vt.stamp: build/hhm_top/eco.odb FORCE
+	@$(STAMP) $@ $(call THREAD_SETTING,hhm_top) build/hhm_top/eco.odb $(call SDC,hhm_top) $(FLOW_LIB) $(ROUTE_LIB) \
+	  flow/stages/eco_vt_extract.tcl flow/stages/eco_vt.tcl flow/hhm_top/eco_vt.tcl $(call SETUP,hhm_top) \
+	  $(BLOCK_VIEWS_hhm_top) $(BLOCK_LIBS_hhm_top)
+
+build/hhm_top/eco_vt.odb: build/hhm_top/eco_vt.stamp
+	$(call openroad_stage,hhm_top,eco_vt_extract)
+	$(call openroad_stage,hhm_top,eco_vt)
 
 build/hhm_top/floorplan.stamp: $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef)
 
