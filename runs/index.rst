@@ -400,6 +400,26 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - 0
      - 10,472
+   * - flat input gap, early limit 25 ps, ECO route's pin parsing, top (sign-off's extracted parasitics)
+     - ``ed1fa2f``
+     - ``hhm_top``
+     - final, SIGNOFF OPEN (ir, electrical); flat setup -0.4
+     - +3.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 100,926
+   * - threshold-voltage swap after the ECO route, top (sign-off's extracted parasitics)
+     - ``ae6eef5``
+     - ``hhm_top``
+     - final, SIGNOFF OPEN (ir, electrical); flat setup +6.9
+     - +21.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 100,926
 
 Records:
 
@@ -465,3 +485,7 @@ Records:
   the reset synchroniser's early clock delayed by a buffer chain, the top's global route on the horizontal layers,
   and one ``make signoff`` of ``8bc8b79``: both partitions signed off, the top and the ECO top open on IR and three
   slews only, both hand-off sets written, the flat skew at 137.4 ps and flat setup missed by 4.3 ps
+* ``2026-12-26-flat-budget-early-tail.rst``: the top's input budgets against the flat mean clock arrival, the tree's
+  early tail brought to 25 ps of the median, the ECO route's parser for a pin without an access point, and a
+  threshold-voltage swap after the ECO route; ``make signoff`` of ``ed1fa2f`` (flat skew 113.7 ps, flat setup -0.4 ps)
+  and of ``ae6eef5`` (flat setup +6.9 ps); the split of the top's last slow nets tried outside ``make``

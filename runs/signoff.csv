@@ -14,37 +14,37 @@ flow_cache,wire_length_um,254251
 hhm_top,bench_cycles,22302
 hhm_top,bench_descriptors_per_cycle,1
 hhm_top,bench_mirror_latency_cycles,8
-hhm_top,cell_area_um2,4089.78
+hhm_top,cell_area_um2,4106.97
 hhm_top,core_area_um2,98033.6
 hhm_top,descriptors_per_ns,1.06045
 hhm_top,die_area_um2,100926
 hhm_top,excepted_endpoints,320
 hhm_top,exceptions,11
-hhm_top,hold_slack_ns,0.008961
+hhm_top,hold_slack_ns,0.00906
 hhm_top,max_delays_ns,0.943
 hhm_top,period_ns,0.943
-hhm_top,power_mw,697.441
-hhm_top,setup_slack_ns,0.008226
+hhm_top,power_mw,697.668
+hhm_top,setup_slack_ns,0.02128
 hhm_top,synth_cells,16172
-hhm_top,timed_endpoints,18258
-hhm_top,wire_length_um,496053
+hhm_top,timed_endpoints,18280
+hhm_top,wire_length_um,520781
 hhm_top_eco,bench_cycles,22302
 hhm_top_eco,bench_descriptors_per_cycle,1
 hhm_top_eco,bench_mirror_latency_cycles,8
-hhm_top_eco,cell_area_um2,4090.1
+hhm_top_eco,cell_area_um2,4107.68
 hhm_top_eco,core_area_um2,98033.6
 hhm_top_eco,descriptors_per_ns,1.06045
 hhm_top_eco,die_area_um2,100926
 hhm_top_eco,excepted_endpoints,320
 hhm_top_eco,exceptions,11
-hhm_top_eco,hold_slack_ns,0.008917
+hhm_top_eco,hold_slack_ns,0.00906
 hhm_top_eco,max_delays_ns,0.943
 hhm_top_eco,period_ns,0.943
-hhm_top_eco,power_mw,697.958
-hhm_top_eco,setup_slack_ns,0.008591
+hhm_top_eco,power_mw,698.186
+hhm_top_eco,setup_slack_ns,0.021212
 hhm_top_eco,synth_cells,16172
-hhm_top_eco,timed_endpoints,18258
-hhm_top_eco,wire_length_um,495991
+hhm_top_eco,timed_endpoints,18280
+hhm_top_eco,wire_length_um,520777
 sketch_row,cell_area_um2,3393.23
 sketch_row,core_area_um2,13814.8
 sketch_row,die_area_um2,14883.3

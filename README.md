@@ -10,37 +10,41 @@ queries of the sketch.
 The block has three levels: four hardened `sketch_row` partitions (16 two-port 128x64 SRAMs each), one hardened
 `flow_cache` partition (8 SRAMs) and the top `hhm_top`, 72 SRAM macros in all.
 
-![Top level in the run of 8bc8b79 (final GDS)](runs/hhm_top_gates_gds.png)
+![Top level in the run of ae6eef5 (final GDS)](runs/hhm_top_flatgap_gds.png)
 
 The design is **not signed off**. After release 1.0 (the commit tagged `v1.0`, below) the RTL was mended for three
 faults: a promotion into a stash slot freed at the epoch turn was lost and the dead entry written back, the row keys
 did not switch after four advances (or a multiple of four) without an op, and the APB slave's pickup and hold
 registers could disagree on the reset's asynchronous assertion. The IR limit is now judged at SS (0.63 V), and the
 top places the core reset's synchroniser beside the rows and keeps scan runs off a synchroniser's first stage. The
-cache's clock gates now stand at the centre of their registers, which they hold within 25 um, the top's clock-tree
-stage delays registers that arrive far before the rest, and the top's global route holds back 0.2 of the tracks on
-its horizontal layers. One `SIGNOFF_FLAGS=--record make signoff` of `8bc8b79` (run record "Cache clock gates at their
-registers, the reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79") gave:
+cache's clock gates stand at the centre of their registers, which they hold within 25 um, and the top's global route
+holds back 0.2 of the tracks on its horizontal layers. The top's flow now times its functional inputs against the
+flat design's mean clock arrival (35 ps later than its own registers'), its clock-tree stage brings registers more
+than 25 ps before the median up to it, its ECO route clears the net of a pin without an access point and routes
+only the changed nets, and a last stage swaps threshold voltages on the ECO-routed database for setup. One
+`SIGNOFF_FLAGS=--record make signoff` of `ae6eef5` (run record "The flat input budget, the tree's early tail and the
+ECO route's pin parsing: runs of ed1fa2f and ae6eef5") gave:
 
-* `sketch_row` SIGNOFF PASS (28 passed) and `flow_cache` SIGNOFF PASS (28 passed, in a second run after its stale
-  clock-slew row was removed; the first run failed on that row alone). The cache's clock-pin slew is 23.5 ps at TT.
-* `hhm_top` SIGNOFF OPEN (27 passed): setup +8.2 ps at SS and hold +9.0 ps at FF, crossings, DRC and levels clean. It
-  is open on its IR row (sign-off's point model of the partitions, a `tool:` row; the project's own check stands in
-  and passes) and on three slews over 320 ps that the ECO route makes.
+* `sketch_row` SIGNOFF PASS (28 passed) and `flow_cache` SIGNOFF PASS (28 passed).
+* `hhm_top` SIGNOFF OPEN (27 passed): setup +21.3 ps at SS and hold +9.1 ps at FF, crossings, DRC, clocks and
+  levels clean. It is open on its IR row (sign-off's point model of the partitions, a `tool:` row; the project's own
+  check stands in and passes) and on two slews over 320 ps (339.5 ps at most) on nets that the ECO repair judged by
+  its placement estimate.
 * `sketch_row_eco` SIGNOFF OPEN (28 passed) on equivalence, as before, and `hhm_top_eco` SIGNOFF OPEN (27 passed):
-  setup +8.6 ps and hold +8.9 ps, open on IR, the top's slews and the ECO row's verdict.
-* Own checks: the top IR check passes at 0.63 V on both designs, and both hand-off view sets are written (32 views
-  each). The flat clock tree misses its skew at 137.4 ps at SS (319.6 ps in the run of `222d42f`, 121.1 ps in release
-  1.0), and flat timing misses setup by 4.3 ps at SS on eight paths from `desc_valid` (it passed at +7.4 ps in the run
-  of `222d42f`). In all, 22 of the run's 27 steps passed.
+  setup +21.2 ps and hold +9.1 ps, open on IR, the top's slews and the ECO row's verdict.
+* Own checks: flat timing passes in both modes at SS and FF (setup +6.9 ps at SS, hold +9.1 ps at FF; -4.3 ps in the
+  run of `8bc8b79`), and on the ECO design (setup +5.4 ps at SS). The flat clock tree's skew is 113.7 ps at SS (137.4 ps in the run of `8bc8b79`,
+  121.1 ps in release 1.0), 111.8 ps on the ECO design, against the 100 ps target. The top IR check passes at 0.63 V on both designs,
+  and both hand-off view sets are written. In all, 25 of the run's 27 steps passed.
 
-The commits after `8bc8b79` change only `signoff/pending`, the README and `runs/`. Each miss stands under "Open
+The commits after `ae6eef5` change only `signoff/pending`, the README and `runs/`. Each miss stands under "Open
 items" and in `signoff/pending`. The work after release 1.0 on branches
 `views-over-transition`, `cut-corners` and `closure2` (run records "Views over the input transition, a second ECO round
 and V1 corners: an attempt" and "Core reset beside the rows, chains off synchronisers and the query key's gates: a run
 of 7ba7c2d") is not in this repository. The reset placement and the scan stitch rule were written again on the main
 line; the partitions' views over the input transition, the second ECO round at the top and the V1 corner fix of the
-ECO route were not.
+ECO route were not. A split of the nets that stay slow after the top's ECO repair is on the branch `slew-split`,
+tried outside `make` only (same run record).
 
 ## Targets and measured results
 
@@ -57,20 +61,20 @@ estimates.
 | placed setup WNS at SS, sketch_row | no worse than -47 ps (5% of the period) | +17.9 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, flow_cache | no worse than -47 ps | +59.7 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, hhm_top | no worse than -47 ps | -1.0 ps with scan, on the routed row's views | runs/2026-12-21-top-placement.rst, `b08ea90` |
-| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +7.4 / +9.6 ps, flow_cache +20.2 / +10.2 ps, hhm_top +8.2 / +9.0 ps, sketch_row_eco +9.5 / +10.9 ps, hhm_top_eco +8.6 / +8.9 ps (setup at SS / hold at FF; run of `8bc8b79`) | run record "Cache clock gates at their registers, the reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79", `runs/signoff.csv` |
-| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup -4.3 ps at SS in function mode (missed, 8 paths from `desc_valid`; -6.2 ps on the ECO design), hold +9.6 ps at FF; every other item passes (run of `8bc8b79`) | run record "Cache clock gates at their registers, the reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79" |
+| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +7.4 / +9.6 ps, flow_cache +20.2 / +10.2 ps, hhm_top +21.3 / +9.1 ps, sketch_row_eco +9.5 / +10.9 ps, hhm_top_eco +21.2 / +9.1 ps (setup at SS / hold at FF; run of `ae6eef5`) | run record "The flat input budget, the tree's early tail and the ECO route's pin parsing: runs of ed1fa2f and ae6eef5", `runs/signoff.csv` |
+| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup +6.9 ps at SS, hold +9.1 ps at FF, every mode and corner passes; the ECO design +5.4 ps and +9.1 ps (run of `ae6eef5`) | run record "The flat input budget, the tree's early tail and the ECO route's pin parsing: runs of ed1fa2f and ae6eef5" |
 | synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 21,460 first, 22,183 now (registered key switch) | run record "Partitions signed off" |
 | synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,846 at STASH_DEPTH 17 | run record "Partitions signed off" |
 | synthesised cells, hhm_top own logic | estimate 13,000, planned 26,000 | 15,846 | runs/2026-12-21-top-placement.rst |
 | starting utilization | sketch_row 52%, flow_cache 54% | 53.1% (missed, frozen outline), 53.9% (`checks/targets`, `d86f381`) | run record "Partitions signed off" |
 | top aspect and channels | 2:1, channels at most 12 um | 2.000:1, channels 10.76 to 11.54 um (`checks/targets`) | runs/2026-12-21-top-placement.rst |
-| SLVT share | at most 25% of cells | row 0.8%, cache 0.5%, top 5.1% of the final cells (`checks/targets` on the final databases, run of `8bc8b79`) | run record "Cache clock gates at their registers, the reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79" |
+| SLVT share | at most 25% of cells | row 0.8%, cache 0.5%, top 3.9% of the final cells (`checks/targets` on the final databases, run of `ae6eef5`) | run record "The flat input budget, the tree's early tail and the ECO route's pin parsing: runs of ed1fa2f and ae6eef5" |
 | mutants | 26 of 30, 14 of 20 at every level | top 26 and 16 (`8f7be2a`, one equivalent survivor argued), row 28 and 19, cache 30 and 17 | runs/2026-12-21-mutants.rst, run record "Top: descriptor event register and the decision enables" |
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 99.0% of branches over the 46 runs of every bench, the ECO's included (`f4bd976`) | `checks/coverage`, run record "Top: descriptor event register and the decision enables" |
-| routing | no overflow, no router violation | 0 and 0 at every level (run of `8bc8b79`) | run record "Cache clock gates at their registers, the reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79" |
-| DRC | none | row 0, cache 0, top 0 (run of `8bc8b79`) | `runs/signoff.csv`, run record "Cache clock gates at their registers, the reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79" |
-| IR drop, at SS (0.63 V) | 1% in each partition, 2% at the top, 3% on a rail | row 0.582%, cache 0.404%; top 8.609% in sign-off 1.6d (open, a `tool:` row: its point model of the partitions); `make check-top-ir`, which stands in: top 1.171% on VDD and 0.460% on VSS, 1.753% and 1.042% with the row (run of `8bc8b79`) | run record "Cache clock gates at their registers, the reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79", run record "Top IR check: the own cells at the workload's power" |
-| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 489.3 ps and 137.4 ps at SS (skew missed), 303.6 ps and 81.5 ps at FF; clock-pin slew at most 31.0 ps at TT at the top and 23.5 ps in the cache (at most 60) (run of `8bc8b79`) | run record "Cache clock gates at their registers, the reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79" |
+| routing | no overflow, no router violation | 0 and 0 at every level (run of `ae6eef5`) | run record "The flat input budget, the tree's early tail and the ECO route's pin parsing: runs of ed1fa2f and ae6eef5" |
+| DRC | none | row 0, cache 0, top 0 (run of `ae6eef5`) | `runs/signoff.csv`, run record "The flat input budget, the tree's early tail and the ECO route's pin parsing: runs of ed1fa2f and ae6eef5" |
+| IR drop, at SS (0.63 V) | 1% in each partition, 2% at the top, 3% on a rail | row 0.582%, cache 0.404%; top 8.609% in sign-off 1.6d (open, a `tool:` row: its point model of the partitions); `make check-top-ir`, which stands in: top 1.116% on VDD and 0.460% on VSS, 1.698% and 1.042% with the row (run of `ae6eef5`) | run record "The flat input budget, the tree's early tail and the ECO route's pin parsing: runs of ed1fa2f and ae6eef5", run record "Top IR check: the own cells at the workload's power" |
+| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 478.7 ps and 113.7 ps at SS (skew missed), 298.1 ps and 70.6 ps at FF; clock-pin slew at most 37.6 ps at TT at the top and 23.5 ps in the cache (at most 60) (run of `ae6eef5`) | run record "The flat input budget, the tree's early tail and the ECO route's pin parsing: runs of ed1fa2f and ae6eef5" |
 
 ## Using the repository
 
@@ -109,8 +113,9 @@ sources in `build/eco/src`), `make abstract-sketch_row_eco` (the ECO row's LEF a
 name), `make eco-hhm_top_eco` (the aging ECO of the signed-off top: the ECO row's abstract under all four rows, a
 repair held to the paths through the rows' pins, a reroute of the changed nets, the final stage and the GDS). Stages keep their databases in `build/LEVEL/` and rerun only when the content of one of
 their inputs changes. The top goes from detailed route through an ECO stage (extraction, repair of slews and hold on
-the extracted parasitics, and a detailed route of the changed nets, or of every signal net again when that stops) to
-its final stage.
+the extracted parasitics, and a detailed route of the changed nets, or of every signal net again when that stops)
+and a threshold-voltage swap on the extracted parasitics of that route (setup, no wire routed again) to its final
+stage.
 
 | folder | contents |
 |---|---|
@@ -144,7 +149,7 @@ Release 1.0 is tagged `v1.0`. Its results come from one `SIGNOFF_FLAGS=--record 
 `49576d7` with an empty `build/` folder (15:11 to 19:05, run record "Release runs: make signoff from a clean
 checkout"). The commits from `49576d7` to the tag change documents, `signoff/pending`, `runs/` and two helper
 scripts that neither the build nor the run reads (`checks/bad_inputs/scale_spef_caps.py`,
-`flow/scripts/render_gds.py`); `runs/signoff.csv` at the tag is the run's own record (it now holds the run of `8bc8b79`). An earlier clean run of `c3edb17` (same
+`flow/scripts/render_gds.py`); `runs/signoff.csv` at the tag is the run's own record (it now holds the run of `ae6eef5`). An earlier clean run of `c3edb17` (same
 partitions, the top before the clock and transition fixes) is in the same run record.
 
 ![Top level of release 1.0 (final GDS)](runs/hhm_top_release_gds.png)
@@ -175,29 +180,25 @@ Not signed off:
 ## Open items
 
 Each stands in `signoff/pending`, the sign-off checks and targets under their level's key and the own checks under a
-key without a colon, with its figure from the run of `8bc8b79` (run record "Cache clock gates at their registers, the
-reset synchroniser's clock and the ECO's hand-off: a run of 8bc8b79") unless it says otherwise; the run records give
+key without a colon, with its figure from the run of `ae6eef5` (run record "The flat input budget, the tree's early
+tail and the ECO route's pin parsing: runs of ed1fa2f and ae6eef5") unless it says otherwise; the run records give
 the causes.
 
-* Flat timing (`flat_timing.setup`): setup -4.3 ps at SS in function mode over eight paths from the input
-  `desc_valid` to the top's `op_key` registers (-6.2 ps over 20 on the ECO design). The top's own sign-off reads
-  +8.2 ps as its worst slack, on another path. The input's budget counts from the mean clock arrival of the
-  registers, which the flat design takes over the partitions' registers as well; that gap was not read further. The
-  run of `222d42f` passed at +7.4 ps, so this is a step back that needs the top laid out or changed again.
-* Flat clock tree (`clock_tree.skew`): skew 137.4 ps at SS (at most 100), 138.6 ps on the ECO design; 81.5 ps at FF
-  passes. The earliest sink is the top's `statistics[143]_reg` at 351.9 ps and the latest the cache's
-  `u_table0.g_bank[2]` SRAM clock pin at 489.3 ps. The reset synchroniser's two registers, which took 200 ps of the
-  319.6 ps in the run of `222d42f`, now arrive with the top's other registers. Release 1.0 missed at 121.1 ps.
+* Flat clock tree (`clock_tree.skew`): skew 113.7 ps at SS (at most 100), 111.8 ps on the ECO design; 70.6 ps at FF
+  passes. The earliest sink is the top's `query_counts[20]_reg` at 365.0 ps and the latest `u_row1`'s
+  `bank[11].u_scrubber.hold_live[7]_reg` at 478.7 ps. The top's registers arrive from 365.0 to 437.7 ps, the cache's
+  sinks from 373.3 to 462.6 ps and the rows' from 416.6 to 478.7 ps. This meets the 121.1 ps that release 1.0 listed
+  (137.4 ps in the run of `8bc8b79`) and misses the target.
 * `hhm_top` ir: a `tool:` row. Sign-off 1.6d puts each partition's whole power at one node at its centre (8.609% on
   VDD and 8.475% on VSS at SS). `make check-top-ir` stands in at 0.63 V, with each partition's power over its M6-M7
-  via arrays and the top's own cells at the power of the top's sign-off run, and passes: 1.171% on VDD and 0.460% on
-  VSS for the top, 1.753% and 1.042% with the row's 0.582%. The targets check reads sign-off's figure, so its two IR
+  via arrays and the top's own cells at the power of the top's sign-off run, and passes: 1.116% on VDD and 0.460% on
+  VSS for the top, 1.698% and 1.042% with the row's 0.582%. The targets check reads sign-off's figure, so its two IR
   rows stay open too.
-* `hhm_top` electrical: three pins over 320 ps at SS and TT and two at FF, `pinbuf_6/A` (351.8 ps at SS) and
-  `pinbuf_10/A` (344.2 ps) the worst, inputs of the buffers that the ECO repair puts at the partitions' slow input
-  pins. None was over its limit when the ECO repair ran, and they became so in the ECO route after it, as in the run
-  of `222d42f` and release 1.0. A second repair on the routed nets is the known fix (run record "Views over the input
-  transition, a second ECO round and V1 corners: an attempt"); it is not in this repository.
+* `hhm_top` electrical: two pins over 320 ps at SS and one at TT and FF, `counts[4]_reg/D` (339.5 ps at SS) and
+  `_27503_/C` (320.4 ps). Both were over the limit on the extracted route before the ECO repair, whose
+  `repair_design` rebuffered each at the end of a wire buffer's run of about 180 um and judged it under the limit by
+  its placement estimate. A split of such nets in the ECO repair is on the branch `slew-split`; tried outside `make`,
+  the flow's own extraction read no slew over its limit, and it has not been run through sign-off.
 * The aging ECO: the ECO row's equivalence leaves 91 registers of the untouched key hash undecided (`sketch_row_eco`
   SIGNOFF OPEN, the project's own comparison proves them, run record "Row ECO at the count select"). The ECO top
   carries the base top's layout and so its open items, and its levels check is open on the ECO row's verdict. Both
@@ -206,7 +207,9 @@ the causes.
   outline, and the RTL change after freeze added 1,233 cells, so both can't hold.
 * Own checks: the flat clock-tree and flat timing checks have failed on an edited copy of good inputs, on missing
   inputs and on real figures over their limits (run record "Release runs: make signoff from a clean checkout"). The
-  coverage bar is met by most single top-bench runs (run record "Own checks on bad inputs").
+  coverage bar is met by most single top-bench runs (run record "Own checks on bad inputs"). The top's
+  threshold-voltage swap stage stops if a cell is added, removed, moved or given a master of another size or pins;
+  that guard has not been made to fail on a bad input.
 * The design's own limits stand in "Batumi-HHM specification": a bank read in every cycle stops its sweep and so the
   epoch advance (the status register shows it) and holds the stash's drains, so that new flows are dropped once the
   stash is full (section "Sweep time"), and an eviction chain that reaches eight moves loses its last entry until that
