@@ -32,12 +32,13 @@ ECO route's pin parsing: runs of ed1fa2f and ae6eef5") gave:
   its placement estimate.
 * `sketch_row_eco` SIGNOFF OPEN (28 passed) on equivalence, as before, and `hhm_top_eco` SIGNOFF OPEN (27 passed):
   setup +21.2 ps and hold +9.1 ps, open on IR, the top's slews and the ECO row's verdict.
-* Own checks: flat timing passes in both modes at SS and FF (setup +6.9 ps at SS, hold +9.1 ps at FF; -4.3 ps in the
-  run of `8bc8b79`), and on the ECO design (setup +5.4 ps at SS). The flat clock tree's skew is 113.7 ps at SS (137.4 ps in the run of `8bc8b79`,
-  121.1 ps in release 1.0), 111.8 ps on the ECO design, against the 100 ps target. The top IR check passes at 0.63 V on both designs,
-  and both hand-off view sets are written. In all, 25 of the run's 27 steps passed.
+* Own checks: flat timing passes in both modes at SS and FF (setup +6.9 ps at SS, hold +9.1 ps at FF; -4.3 ps in
+  the run of `8bc8b79`), and on the ECO design (setup +5.4 ps at SS). The flat clock tree's skew is 113.7 ps at SS
+  (137.4 ps in the run of `8bc8b79`, 121.1 ps in release 1.0) and 111.8 ps on the ECO design, which misses the
+  100 ps target. The top IR check passes at 0.63 V on both designs, and both hand-off view sets are written. In
+  all, 25 of the run's 27 steps passed; the two that failed are the flat clock tree's skew on both designs.
 
-The commits after `ae6eef5` change only `signoff/pending`, the README and `runs/`. Each miss stands under "Open
+The commits after `ae6eef5` change only documents, `signoff/pending` and `runs/`. Each miss stands under "Open
 items" and in `signoff/pending`. The work after release 1.0 on branches
 `views-over-transition`, `cut-corners` and `closure2` (run records "Views over the input transition, a second ECO round
 and V1 corners: an attempt" and "Core reset beside the rows, chains off synchronisers and the query key's gates: a run
