@@ -787,7 +787,8 @@ Flow cache
        skipped) and a drain or sweep write to that slot at its read edge
      - The skipped lookup takes the write, exactly as a reader would, so it finds a flow that has just drained.
    * - two drains to one slot on back-to-back cycles
-     - The second decides on the first one's write and treats the slot as occupied. Neither entry is lost.
+     - The second decides on the first one's write and treats the slot as occupied, or as dead if that write was
+       made at the edge that ends the 8-cycle wait with the dying tag. No live entry is lost.
    * - sweep and drain on one slot
      - Their writes do not share an edge, because the sweep reads only in cycles without a drain read. Each decides
        on a write made one edge after its read.
