@@ -44,7 +44,8 @@
       "+test=reset",
       "+test=turn",
       "+test=copies",
-      "+test=reuse"
+      "+test=reuse",
+      "+test=drain_turn"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2085,6 +2085,96 @@ def build_cache_reuse(case):
         case.wait_swept()
 
 
+def tag_and_digest(case, table, index):
+    entry = case.model.tables[table][index]
+    return None if entry is None else (entry[0], entry[1])
+
+
+def build_cache_drain_turn(case):
+    # A displaced entry of epoch 0 drains into an empty table-1 slot at the edge at which S turns 2, so it is written
+    # with the tag that dies there. The next drain decides on that write one edge later and must take the slot as
+    # dead. Taking it as live instead evicts the holder of the next drain's table-0 slot, and a ring of four flows
+    # with their slots taken carries that chain to its eighth eviction, which loses the holder.
+    cache_setup(case)
+    pool = SlotPool(case)
+
+    # Epoch 0 entries
+    case.phase("epoch 0 entries")
+    displaced = pool.flow()
+    _, shared0, landing1 = cache_fields(displaced)
+    neighbour = pool.flow(index0=shared0)
+    place(case, displaced, 1)
+    place(case, neighbour, 2)
+    neighbour1 = cache_fields(neighbour)[2]
+    if tag_and_digest(case, 0, shared0) != (0, cache_fields(displaced)[0]) or \
+            tag_and_digest(case, 1, neighbour1) != (0, cache_fields(neighbour)[0]):
+        raise RuntimeError(f"{case.name}: the epoch 0 entries missed their slots")
+    case.wait_swept()
+    case.advance()
+    case.idle(12)
+    case.wait_swept()
+
+    # Epoch 1 entries
+    # The ring's flows are placed so that each takes the slot its chain position needs.
+    case.phase("epoch 1 entries")
+    holder = pool.flow()
+    _, holder0, holder1 = cache_fields(holder)
+    ring0 = [pool.take(0), pool.take(0)]
+    ring1 = pool.take(1)
+    ring = [case.keyed(ring0[0], holder1), case.keyed(ring0[0], ring1), case.keyed(ring0[1], ring1),
+            case.keyed(ring0[1], ring1)]
+    place(case, holder, 3)
+    for position in (1, 3, 2, 0):
+        place(case, ring[position], 10 + position)
+    homes = [(1, holder1), (0, ring0[0]), (1, ring1), (0, ring0[1])]
+    for key, (table, index) in zip(ring, homes):
+        if tag_and_digest(case, table, index) != (1, cache_fields(key)[0]):
+            raise RuntimeError(f"{case.name}: a ring flow missed its slot")
+    if tag_and_digest(case, 0, holder0) != (1, cache_fields(holder)[0]):
+        raise RuntimeError(f"{case.name}: the holder missed its table-0 slot")
+
+    # Lookups ahead of the turn
+    # The evictor's lookup comes 10 cycles ahead of the ep_epoch change and the latecomer's 6. Counted from the
+    # cycle of the change, the evictor reads at the end of cycle 1 and displaces the epoch 0 entry at the end of 3.
+    # That entry reads at the end of 5 and writes at the end of 7, the edge at which S changes, and the latecomer
+    # reads at the end of 6 and decides at the end of 8.
+    case.phase("drain at turn")
+    evictor = case.keyed(shared0, neighbour1)
+    latecomer = case.keyed(holder0, landing1)
+    case.lookup(evictor, promote=5)
+    case.idle(3)
+    case.lookup(latecomer, promote=6)
+    case.idle(5)
+    case.advance()
+    turn = len(case.inputs)
+    case.idle(7)
+
+    deciding = case.model.deciding
+    if deciding is None or deciding.entry.digest != cache_fields(displaced)[0] or case.model.dead_tag() != 3 or \
+            tag_and_digest(case, 1, landing1) is not None:
+        raise RuntimeError(f"{case.name}: the displaced entry does not decide at the turn edge")
+    case.step()
+    deciding = case.model.deciding
+    if tag_and_digest(case, 1, landing1) != (0, cache_fields(displaced)[0]) or case.model.dead_tag() != 0 or \
+            deciding is None or deciding.entry.digest != cache_fields(latecomer)[0]:
+        raise RuntimeError(f"{case.name}: the latecomer does not decide on the write at the turn edge")
+    case.step()
+    if tag_and_digest(case, 1, landing1) != (1, cache_fields(latecomer)[0]) or \
+            tag_and_digest(case, 0, holder0) != (1, cache_fields(holder)[0]) or case.model.events.get("eviction") != 1:
+        raise RuntimeError(f"{case.name}: the latecomer did not take the dead slot")
+
+    # Sweep and lookups
+    # Any drain read after the turn would hold the sweep back, so ep_swept rises 8 + 512 cycles after the change.
+    case.phase("after turn")
+    case.wait_swept()
+    if len(case.inputs) - 1 != turn + 8 + SLOTS:
+        raise RuntimeError(f"{case.name}: the sweep ends {len(case.inputs) - 1 - turn} cycles after the change")
+    flows = [latecomer, holder, evictor, displaced, neighbour] + ring
+    for key in flows:
+        case.lookup(key)
+    case.idle(8)
+
+
 CACHE_RUNS = {
     "workload": (build_cache_workload, 201),
     "stash": (build_cache_stash, 202),
@@ -2097,6 +2187,7 @@ CACHE_RUNS = {
     "turn": (build_cache_turn, 209),
     "copies": (build_cache_copies, 210),
     "reuse": (build_cache_reuse, 211),
+    "drain_turn": (build_cache_drain_turn, 212),
 }
 
 

@@ -47,13 +47,14 @@ module cache_drain
   end
 
   // SLOT STATE
-  // A slot written at the last edge holds what that write left. A drain write leaves a live entry of another
-  // digest, because two drainable stash entries never share a digest, and a sweep write leaves an empty slot.
+  // A slot written at the last edge holds what that write left. A sweep write leaves an empty slot. A drain write
+  // leaves an entry of another digest, because two drainable stash entries never share a digest, and that entry
+  // is judged by its tag: written at the edge at which S changes, it can carry the tag that dies there.
   for (genvar t = 0; t < 2; t++) begin : g_slot
     logic read_dead;
 
     assign read_dead = ~drained_state[t][2] | (drained_state[t][1:0] == dead_tag);
-    assign dead[t] = drained_cleared[t] | (~drained_written[t] & read_dead);
+    assign dead[t] = drained_cleared[t] | (drained_written[t] ? (last_write_data[62:61] == dead_tag) : read_dead);
     assign same[t] = ~drained_written[t] & ~drained_cleared[t] & ~read_dead & drained_match[t];
   end
 
