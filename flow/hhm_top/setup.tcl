@@ -80,6 +80,7 @@ set eco_block_input_slew 200      ;# ps
 set eco_block_input_buffer BUFx4f_ASAP7_75t_R
 # Two wire buffers' nets in the middle channel stayed over 320 ps on extracted parasitics after the repair.
 set eco_slow_net_buffer BUFx12f_ASAP7_75t_R
+set eco_routed_split_length 60      ;# um, input pins still over their slew limit after the repair
 # Each threshold voltage has its own implant layer, so each needs its own fillers.
 set filler_cells {}
 foreach tag $vt_tags {

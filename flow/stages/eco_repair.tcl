@@ -129,6 +129,76 @@ if {[info exists eco_block_input_slew]} {
 if {[info exists eco_slow_net_buffer]} {
   split_slow_nets $eco_slow_net_buffer $reports/eco_slow_nets.txt
 }
+# repair_design judges the nets that it rebuffers by their placement estimate, so an input pin that was over its
+# slew limit on the extracted route can stay over it at the end of a long wire. A level may split, half-way and
+# outside the blocks, the net of each such pin that still stands further than eco_routed_split_length (um) from
+# its driver.
+if {[info exists eco_routed_split_length]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $eco_slow_net_buffer]
+  set halo [ord::microns_to_dbu 2.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set file [open $reports/eco_before_electrical.txt]
+  set lines [split [read $file] \n]
+  close $file
+  set section ""
+  set count 0
+  foreach line $lines {
+    if {[regexp {^max (\S+)$} $line -> section] || $section ne "slew" ||
+        ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$length <= $eco_routed_split_length} {
+      puts [format "eco_repair: %s is %.1f um from its driver after the repair, left as it is" $pin_name $length]
+      continue
+    }
+    set place [wire_point_outside $x0 $y0 $x1 $y1 $boxes]
+    if {$place eq ""} {
+      puts "eco_repair: no point outside the blocks on the way to $pin_name, left as it is"
+      continue
+    }
+    set name "routedbuf_[incr count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach buffer_iterm [$buffer getITerms] {
+      if {[$buffer_iterm isInputSignal]} {
+        $buffer_iterm connect $net
+      } elseif {[$buffer_iterm isOutputSignal]} {
+        $buffer_iterm connect $output
+      }
+    }
+    $iterm connect $output
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    puts [format "eco_repair: %s, %.1f um from its driver, split by %s at (%.2f, %.2f)" $pin_name $length $name \
+      [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
+  }
+}
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -match_cell_footprint} message]} {
   puts "eco_repair: hold repair stopped: $message"
 }
