@@ -45,7 +45,8 @@
       "+test=turn",
       "+test=copies",
       "+test=reuse",
-      "+test=drain_turn"
+      "+test=drain_turn",
+      "+test=sweep_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2175,6 +2175,76 @@ def build_cache_drain_turn(case):
     case.idle(8)
 
 
+def build_cache_sweep_hold(case):
+    # In each table the sweep stands at a slot that holds a live entry of the previous epoch, and a lookup of a
+    # dead entry in the same bank holds it there for a cycle. The bank's read data then show the dead entry although
+    # the sweep has read nothing, and a sweep that decided in that cycle would clear the live entry.
+    cache_setup(case)
+    pool = SlotPool(case)
+    banks = case.rng.sample(range(1, 4), 2)
+    held = [(bank << 7) | case.rng.randrange(64) for bank in banks]
+    dying = [(bank << 7) | case.rng.randrange(64, 128) for bank in banks]
+    for table in range(2):
+        pool.used[table] |= {held[table], dying[table]}
+
+    # Epoch 0 entries
+    # The table-1 entries need their table-0 slots taken first.
+    case.phase("epoch 0 entries")
+    base = pool.flow()
+    dead = [pool.flow(index0=dying[0]), pool.flow(index0=cache_fields(base)[1], index1=dying[1])]
+    for key, session in ((dead[0], 1), (base, 2), (dead[1], 3)):
+        place(case, key, session)
+    for table in range(2):
+        if tag_and_digest(case, table, dying[table]) != (0, cache_fields(dead[table])[0]):
+            raise RuntimeError(f"{case.name}: the epoch 0 entry missed its table-{table} slot")
+    case.wait_swept()
+    case.advance()
+    case.idle(12)
+    case.wait_swept()
+
+    # Epoch 1 entries
+    case.phase("epoch 1 entries")
+    keeper = pool.flow()
+    live = [pool.flow(index0=held[0]), pool.flow(index0=cache_fields(keeper)[1], index1=held[1])]
+    for key, session in ((live[0], 11), (keeper, 12), (live[1], 13)):
+        place(case, key, session)
+    for table in range(2):
+        if tag_and_digest(case, table, held[table]) != (1, cache_fields(live[table])[0]):
+            raise RuntimeError(f"{case.name}: the epoch 1 entry missed its table-{table} slot")
+    flows = dead + live + [base, keeper]
+    for key in flows:
+        case.lookup(key)
+    case.idle(8)
+
+    # Held sweep
+    # After the advance S turns 2, so the epoch 0 entries are dead and the epoch 1 entries stay live. A lookup in
+    # pins cycle n reads at the end of n + 2, so it comes when the sweep stands two slots short of the live entry.
+    case.phase("held sweep")
+    case.advance()
+    case.idle(9)
+    for table in sorted(range(2), key=lambda table: held[table]):
+        while case.model.sweep_pointer[table] < held[table] - 2:
+            case.step()
+        if case.model.sweep_pointer[table] != held[table] - 2:
+            raise RuntimeError(f"{case.name}: the table-{table} sweep passed the live entry early")
+        case.lookup(dead[table])
+        case.idle(2)
+        if case.model.sweep_pointer[table] != held[table]:
+            raise RuntimeError(f"{case.name}: the table-{table} sweep was not held at the live entry")
+        case.idle(3)
+        if tag_and_digest(case, table, held[table]) != (1, cache_fields(live[table])[0]):
+            raise RuntimeError(f"{case.name}: the table-{table} sweep cleared the live entry")
+    for key in flows:
+        case.lookup(key)
+    case.idle(8)
+
+    case.phase("after sweep")
+    case.wait_swept()
+    for key in flows:
+        case.lookup(key)
+    case.idle(8)
+
+
 CACHE_RUNS = {
     "workload": (build_cache_workload, 201),
     "stash": (build_cache_stash, 202),
@@ -2188,6 +2258,7 @@ CACHE_RUNS = {
     "copies": (build_cache_copies, 210),
     "reuse": (build_cache_reuse, 211),
     "drain_turn": (build_cache_drain_turn, 212),
+    "sweep_hold": (build_cache_sweep_hold, 213),
 }
 
 
