@@ -45,8 +45,7 @@
       "+test=turn",
       "+test=copies",
       "+test=reuse",
-      "+test=drain_turn",
-      "+test=sweep_hold"
+      "+test=drain_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2245,6 +2245,12 @@ def build_cache_sweep_hold(case):
     case.idle(8)
 
 
+def build_cache_drain_sweep(case):
+    # The bench allows at most 12 runs, so the two in-flight cases share one run, each from its own reset.
+    build_cache_drain_turn(case)
+    build_cache_sweep_hold(case)
+
+
 CACHE_RUNS = {
     "workload": (build_cache_workload, 201),
     "stash": (build_cache_stash, 202),
@@ -2257,8 +2263,7 @@ CACHE_RUNS = {
     "turn": (build_cache_turn, 209),
     "copies": (build_cache_copies, 210),
     "reuse": (build_cache_reuse, 211),
-    "drain_turn": (build_cache_drain_turn, 212),
-    "sweep_hold": (build_cache_sweep_hold, 213),
+    "drain_sweep": (build_cache_drain_sweep, 212),
 }
 
 
