@@ -420,6 +420,26 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - 0
      - 100,926
+   * - cache drain judges a slot written at the S change by its tag, cache (sign-off's extracted parasitics)
+     - ``5e2b591``
+     - ``flow_cache``
+     - final, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 10,472
+   * - split of slow input nets in the ECO repair, top (sign-off's extracted parasitics)
+     - ``5e2b591``
+     - ``hhm_top``
+     - final, SIGNOFF OPEN (ir, electrical); flat setup +7.4, flat skew 113.3
+     - +15.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 100,926
 
 Records:
 
@@ -489,3 +509,7 @@ Records:
   early tail brought to 25 ps of the median, the ECO route's parser for a pin without an access point, and a
   threshold-voltage swap after the ECO route; ``make signoff`` of ``ed1fa2f`` (flat skew 113.7 ps, flat setup -0.4 ps)
   and of ``ae6eef5`` (flat setup +6.9 ps); the split of the top's last slow nets tried outside ``make``
+* ``2026-12-26-drain-turn-slew-split.rst``: the cache's drain judged a slot that a drain wrote at the S change by its
+  tag, two new cache cases, the top's ECO repair splitting input nets still slow after ``repair_design``, and one
+  ``make signoff`` of ``5e2b591``: both partitions signed off, flat timing met, flat skew 113.3 ps, the top's two
+  new slews from the ECO route's fallback to every net
