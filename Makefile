@@ -207,10 +207,11 @@ build/$(1)/final.gds: build/$(1)/gds.stamp
 endef
 
 # Every level's routed database is repaired on extracted parasitics (flow/stages/eco.tcl) before the final
-# stage; the top's then gets threshold-voltage swaps alone (eco_vt, below).
+# stage; the top's then gets threshold-voltage swaps alone (eco_vt) and the split of its slow wires (eco_split),
+# both below.
 FINAL_SOURCE_sketch_row = eco
 FINAL_SOURCE_flow_cache = eco
-FINAL_SOURCE_hhm_top = eco_vt
+FINAL_SOURCE_hhm_top = eco_split
 
 # The top's setup repair stopped in its first move under the incremental global route (GRT-0703), as the ECO
 # row's had, so the top takes the ECO level's repair, with a global route of the whole top for the changed nets.
@@ -228,6 +229,23 @@ build/hhm_top/eco_vt.stamp: build/hhm_top/eco.odb FORCE
 build/hhm_top/eco_vt.odb: build/hhm_top/eco_vt.stamp
 	$(call openroad_stage,hhm_top,eco_vt_extract)
 	$(call openroad_stage,hhm_top,eco_vt)
+
+# Then each input pin still over the slew in flow/hhm_top/eco_split.tcl on the extracted parasitics, at the end
+# of a long wire, gets a buffer half-way along it (flow/stages/eco_split.tcl), and eco_reroute routes the split
+# nets alone. The ECO top takes the same stage after its own repair.
+# $(1): level, $(2): the stage that the split starts from, $(3): further inputs of the stamp
+define eco_split_rules
+build/$(1)/eco_split.stamp: build/$(1)/$(2).odb FORCE
+	@$$(STAMP) $$@ $(call THREAD_SETTING,$(1)) build/$(1)/$(2).odb $(call SDC,hhm_top) $(FLOW_LIB) $(ROUTE_LIB) \
+	  flow/stages/eco_split_extract.tcl flow/stages/eco_split.tcl flow/stages/eco_reroute.tcl flow/$(1)/eco_split.tcl \
+	  flow/hhm_top/eco_split.tcl $(3)
+
+build/$(1)/eco_split.odb: build/$(1)/eco_split.stamp
+	$$(call openroad_stage,$(1),eco_split_extract,SPLIT_FROM=$(2))
+	$$(call openroad_stage,$(1),eco_split,SPLIT_FROM=$(2))
+	$$(call openroad_stage,$(1),eco_reroute,ROUTE_FROM=eco_split_groute ROUTE_TO=eco_split)
+endef
+$(eval $(call eco_split_rules,hhm_top,eco_vt,$(call SETUP,hhm_top) $(BLOCK_VIEWS_hhm_top) $(BLOCK_LIBS_hhm_top)))
 
 build/hhm_top/floorplan.stamp: $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef)
 
@@ -394,12 +412,14 @@ $(TOP_ECO_BUILD)/eco.odb: $(TOP_ECO_BUILD)/eco.stamp
 	$(call openroad_stage,hhm_top_eco,eco_repair)
 	$(call openroad_stage,hhm_top_eco,eco_reroute,ROUTE_FROM=eco_groute ROUTE_TO=eco)
 
-$(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(call THREAD_SETTING,hhm_top_eco) $(TOP_ECO_BUILD)/eco.odb $(call SDC,hhm_top) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
+$(eval $(call eco_split_rules,hhm_top_eco,eco,$(TOP_ECO_SETUP) $(TOP_ECO_VIEWS)))
+
+$(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/eco_split.odb FORCE
+	@$(STAMP) $@ $(call THREAD_SETTING,hhm_top_eco) $(TOP_ECO_BUILD)/eco_split.odb $(call SDC,hhm_top) $(FLOW_LIB) $(ROUTE_LIB) flow/stages/final.tcl \
 	  $(TOP_ECO_SETUP) $(TOP_ECO_VIEWS)
 
 $(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/final.stamp
-	$(call openroad_stage,hhm_top_eco,final,FINAL_SOURCE=eco)
+	$(call openroad_stage,hhm_top_eco,final,FINAL_SOURCE=eco_split)
 
 $(TOP_ECO_BUILD)/gds.stamp: $(TOP_ECO_BUILD)/final.odb FORCE
 	@$(STAMP) $@ $(TOP_ECO_BUILD)/final.def flow/scripts/stream.py $(TOP_ECO_GDS)
