@@ -38,16 +38,16 @@ level_threads = $(or $(LEVEL_THREADS_$(1)),$(THREADS))
 THREAD_SETTING = --setting threads=$(call level_threads,$(1))
 
 # Runs a stage in OpenROAD and adds its run time to build/LEVEL/logs/times.txt. A fourth argument adds
-# options of OpenROAD's own. The session's own output is kept beside its log, because a stopped session never
-# writes the last 8 KB of the log.
+# options of OpenROAD's own, and a fifth names the log where a stage runs twice in one level. The session's own
+# output is kept beside its log, because a stopped session never writes the last 8 KB of the log.
 define openroad_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@start=$$(date +%s); \
 	LEVEL=$(1) THREADS=$(call level_threads,$(1)) PYTHON=$(PYTHON) SDC=$(call SDC,$(1)) $(3) \
-	  $(OPENROAD) -exit -no_init $(4) -threads $(call level_threads,$(1)) -log build/$(1)/logs/$(2).log flow/stages/$(2).tcl \
-	  > build/$(1)/logs/$(2).out 2>&1 || { tail -20 build/$(1)/logs/$(2).out; exit 1; }; \
+	  $(OPENROAD) -exit -no_init $(4) -threads $(call level_threads,$(1)) -log build/$(1)/logs/$(or $(5),$(2)).log flow/stages/$(2).tcl \
+	  > build/$(1)/logs/$(or $(5),$(2)).out 2>&1 || { tail -20 build/$(1)/logs/$(or $(5),$(2)).out; exit 1; }; \
 	echo "$(2) $(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt; \
-	tail -3 build/$(1)/logs/$(2).log
+	tail -3 build/$(1)/logs/$(or $(5),$(2)).log
 endef
 
 define level_rules
@@ -243,7 +243,7 @@ build/$(1)/eco_split.stamp: build/$(1)/$(2).odb FORCE
 build/$(1)/eco_split.odb: build/$(1)/eco_split.stamp
 	$$(call openroad_stage,$(1),eco_split_extract,SPLIT_FROM=$(2))
 	$$(call openroad_stage,$(1),eco_split,SPLIT_FROM=$(2))
-	$$(call openroad_stage,$(1),eco_reroute,ROUTE_FROM=eco_split_groute ROUTE_TO=eco_split)
+	$$(call openroad_stage,$(1),eco_reroute,ROUTE_FROM=eco_split_groute ROUTE_TO=eco_split,,eco_split_reroute)
 endef
 $(eval $(call eco_split_rules,hhm_top,eco_vt,$(call SETUP,hhm_top) $(BLOCK_VIEWS_hhm_top) $(BLOCK_LIBS_hhm_top)))
 
@@ -382,7 +382,8 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 # The level hhm_top_eco brings the ECO row into the signed-off top without a new layout. Its stage eco_views
 # gives the four row instances the ECO row's abstract in place of the base row's (the cache keeps its own), and
 # the top then takes the shared eco_extract, the repair eco_repair (held to the paths through the rows' pins),
-# eco_reroute of the nets that the repair changed, the shared final stage and the stream with the ECO row's GDS.
+# eco_reroute of the nets that the repair changed, the split of slow wires (eco_split, as the top's), the shared
+# final stage and the stream with the ECO row's GDS.
 # Run it with the base's files held, for example
 #   make eco-hhm_top_eco -o build/hhm_top/final.odb -o build/hhm_top/final.gds -o build/hhm_top/synth.v \
 #     -o build/sketch_row_eco/final.odb -o build/sketch_row_eco/final.gds -o build/flow_cache/flow_cache.lef ...

@@ -82,7 +82,7 @@ Clocks
      - 100 MHz, asynchronous to ``core_clk``
 
 Insertion from the ``clk`` pin to every flop and SRAM clock pin is at most 590 ps, with at most 100 ps of skew inside
-the block. The skew is missed at SS: 113.3 ps in the run of ``5e2b591`` (77.7 ps at FF), an open item of the README.
+the block. The skew is missed at SS: 113.1 ps in the run of ``9a7f868`` (77.9 ps at FF), an open item of the README.
 The chip's clock tree balances the ``clk`` pin against the parser's and the mirror engine's registers with
 the latency given in the block's Liberty view.
 

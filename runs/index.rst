@@ -440,6 +440,16 @@ parasitics where the stage says so. Overflow is global routing's, DRC the sign-o
      - 0
      - 0
      - 100,926
+   * - split of slow wires after the ECO route, top (sign-off's extracted parasitics)
+     - ``9a7f868``
+     - ``hhm_top``
+     - final, SIGNOFF OPEN (ir); flat setup +7.4, flat skew 113.1
+     - +15.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 100,926
 
 Records:
 
@@ -513,3 +523,7 @@ Records:
   tag, two new cache cases, the top's ECO repair splitting input nets still slow after ``repair_design``, and one
   ``make signoff`` of ``5e2b591``: both partitions signed off, flat timing met, flat skew 113.3 ps, the top's two
   new slews from the ECO route's fallback to every net
+* ``2026-12-26-slow-wire-split.rst``: a stage that splits the wires of input pins still over 310 ps on the routed
+  database after the last ECO route, on both tops, and one ``make signoff`` of ``9a7f868``: no pin over the slew
+  limit on either top (306.1 ps at most), both tops open on the IR ``tool:`` row only (and the ECO top on the ECO
+  row's verdict), flat timing met, flat skew 113.1 ps

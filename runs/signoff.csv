@@ -14,24 +14,24 @@ flow_cache,wire_length_um,256961
 hhm_top,bench_cycles,22302
 hhm_top,bench_descriptors_per_cycle,1
 hhm_top,bench_mirror_latency_cycles,8
-hhm_top,cell_area_um2,4111.94
+hhm_top,cell_area_um2,4112.73
 hhm_top,core_area_um2,98033.6
 hhm_top,descriptors_per_ns,1.06045
 hhm_top,die_area_um2,100926
 hhm_top,excepted_endpoints,320
 hhm_top,exceptions,11
-hhm_top,hold_slack_ns,0.007544
+hhm_top,hold_slack_ns,0.007545
 hhm_top,max_delays_ns,0.943
 hhm_top,period_ns,0.943
 hhm_top,power_mw,697.809
 hhm_top,setup_slack_ns,0.015018
 hhm_top,synth_cells,16172
 hhm_top,timed_endpoints,18296
-hhm_top,wire_length_um,535458
+hhm_top,wire_length_um,535464
 hhm_top_eco,bench_cycles,22302
 hhm_top_eco,bench_descriptors_per_cycle,1
 hhm_top_eco,bench_mirror_latency_cycles,8
-hhm_top_eco,cell_area_um2,4112.26
+hhm_top_eco,cell_area_um2,4113.05
 hhm_top_eco,core_area_um2,98033.6
 hhm_top_eco,descriptors_per_ns,1.06045
 hhm_top_eco,die_area_um2,100926
@@ -44,7 +44,7 @@ hhm_top_eco,power_mw,698.327
 hhm_top_eco,setup_slack_ns,0.015018
 hhm_top_eco,synth_cells,16172
 hhm_top_eco,timed_endpoints,18296
-hhm_top_eco,wire_length_um,535459
+hhm_top_eco,wire_length_um,535464
 sketch_row,cell_area_um2,3393.23
 sketch_row,core_area_um2,13814.8
 sketch_row,die_area_um2,14883.3

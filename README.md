@@ -10,7 +10,7 @@ queries of the sketch.
 The block has three levels: four hardened `sketch_row` partitions (16 two-port 128x64 SRAMs each), one hardened
 `flow_cache` partition (8 SRAMs) and the top `hhm_top`, 72 SRAM macros in all.
 
-![Top level in the run of 5e2b591 (final GDS)](runs/hhm_top_drainturn_gds.png)
+![Top level in the run of 9a7f868 (final GDS)](runs/hhm_top_slowsplit_gds.png)
 
 The design is **not signed off**. After release 1.0 (the commit tagged `v1.0`, below) the RTL was mended for four
 faults: a promotion into a stash slot freed at the epoch turn was lost and the dead entry written back, the row keys
@@ -22,28 +22,29 @@ first stage. The cache's clock gates stand at the centre of their registers, whi
 global route holds back 0.2 of the tracks on its horizontal layers. The top's flow times its functional inputs against
 the flat design's mean clock arrival (35 ps later than its own registers'), its clock-tree stage brings registers more
 than 25 ps before the median up to it, its ECO repair splits the nets of input pins still over their slew limit after
-`repair_design`, its ECO route clears the net of a pin without an access point and routes only the changed nets, and a
-last stage swaps threshold voltages on the ECO-routed database for setup. One `SIGNOFF_FLAGS=--record make signoff`
-with the layout inputs of `5e2b591` (run record "The cache's drain at the epoch turn and the top's slow nets: a run of
-5e2b591") gave:
+`repair_design`, its ECO route clears the net of a pin without an access point and routes only the changed nets, a
+stage swaps threshold voltages on the ECO-routed database for setup, and a last stage splits the wires of input pins
+still over 310 ps on that database's extracted parasitics and routes those nets alone (the ECO top runs it too).
+One `SIGNOFF_FLAGS=--record make signoff` with the layout inputs of `9a7f868` (run record "The top's slow wires split
+after the ECO route: a run of 9a7f868") gave:
 
-* `sketch_row` SIGNOFF PASS (28 passed) and `flow_cache` SIGNOFF PASS (28 passed). The cache's first sign-off in the
-  run failed its design check on 13 bench runs (at most 12); the two new cases were then merged into one run
-  (`5e2b591`) and the partitions' sign-off was run again.
-* `hhm_top` SIGNOFF OPEN (27 passed): setup +15.0 ps at SS and hold +7.5 ps at FF, crossings, DRC, clocks and levels
-  clean. It is open on its IR row (sign-off's point model of the partitions, a `tool:` row; the project's own check
-  stands in and passes) and on two slews over 320 ps, `pinbuf_17/A` at 346.2 ps and `_20207_/A` at 332.4 ps, which the
-  ECO route's fallback to a route of every net left after the repair.
-* `sketch_row_eco` SIGNOFF OPEN (28 passed) on equivalence, as before, and `hhm_top_eco` SIGNOFF OPEN (27 passed):
-  setup +15.0 ps and hold +7.5 ps, open on IR, the top's two slews (which it keeps with the top's wires) and the ECO
-  row's verdict.
+* `sketch_row` SIGNOFF PASS (28 passed) and `flow_cache` SIGNOFF PASS (28 passed), on the layouts of the run of
+  `5e2b591`, which this run's inputs left as they were.
+* `hhm_top` SIGNOFF OPEN (28 passed): setup +15.0 ps at SS and hold +7.5 ps at FF, electrical (slowest input pin
+  306.1 ps at SS, at most 320), crossings, DRC, clocks and levels clean. It is open on its IR row only (sign-off's
+  point model of the partitions, a `tool:` row; the project's own check stands in and passes). Its first sign-off in
+  the run failed on the electrical pending row, which no longer held; the row was removed and the top signed off
+  again.
+* `sketch_row_eco` SIGNOFF OPEN (28 passed) on equivalence, as before, and `hhm_top_eco` SIGNOFF OPEN (28 passed):
+  setup +15.0 ps and hold +7.5 ps, electrical clean (306.1 ps at most), open on IR and on the ECO row's verdict.
 * Own checks: flat timing passes in both modes at SS and FF (setup +7.4 ps at SS, hold +7.5 ps at FF), and on the ECO
-  design (setup +9.6 ps at SS, hold +7.5 ps at FF). The flat clock tree's skew is 113.3 ps at SS (113.7 ps in the run
-  of `ae6eef5`, 121.1 ps in release 1.0) and 111.2 ps on the ECO design, which misses the 100 ps target. The top IR
-  check passes at 0.63 V on both designs, and both hand-off view sets are written. Counting the partitions' second
+  design (setup +9.6 ps at SS, hold +7.5 ps at FF). The flat clock tree's skew is 113.1 ps at SS (113.3 ps in the run
+  of `5e2b591`, 121.1 ps in release 1.0) and 111.2 ps on the ECO design, which misses the 100 ps target. The top IR
+  check passes at 0.63 V on both designs, and both hand-off view sets are written. Counting the top's second
   sign-off, 25 of the run's 27 steps passed; the two that failed are the flat clock tree's skew on both designs.
 
-The commits after `5e2b591` change only documents, `signoff/pending` and `runs/`. Each miss stands under "Open
+The commits after `9a7f868` change only documents, `signoff/pending`, `runs/` and the Makefile's log names of the
+split's detailed route. Each miss stands under "Open
 items" and in `signoff/pending`. The work after release 1.0 on branches
 `views-over-transition`, `cut-corners` and `closure2` (run records "Views over the input transition, a second ECO round
 and V1 corners: an attempt" and "Core reset beside the rows, chains off synchronisers and the query key's gates: a run
@@ -66,20 +67,20 @@ estimates.
 | placed setup WNS at SS, sketch_row | no worse than -47 ps (5% of the period) | +17.9 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, flow_cache | no worse than -47 ps | +59.7 ps with scan | runs/2026-12-21-first-full-pass.rst, `748d276` |
 | placed setup WNS at SS, hhm_top | no worse than -47 ps | -1.0 ps with scan, on the routed row's views | runs/2026-12-21-top-placement.rst, `b08ea90` |
-| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +7.4 / +9.6 ps, flow_cache +14.9 / +9.7 ps, hhm_top +15.0 / +7.5 ps, sketch_row_eco +9.5 / +10.9 ps, hhm_top_eco +15.0 / +7.5 ps (setup at SS / hold at FF; run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591", `runs/signoff.csv` |
-| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup +7.4 ps at SS, hold +7.5 ps at FF, every mode and corner passes; the ECO design +9.6 ps and +7.5 ps (run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" |
-| synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 22,352 (run of `5e2b591`; 21,460 before the registered key switch, run record "Partitions signed off") | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591", `runs/signoff.csv` |
-| synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,874 at STASH_DEPTH 17 (run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591", `runs/signoff.csv` |
-| synthesised cells, hhm_top own logic | estimate 13,000, planned 26,000 | 16,172 (run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" |
-| starting utilization | sketch_row 52%, flow_cache 54% | 53.21% (missed, frozen outline), 54.05% (`checks/targets`, run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" |
-| top aspect and channels | 2:1, channels at most 12 um | 2.000:1, channels 10.76 to 11.54 um (`checks/targets`, run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" |
-| SLVT share | at most 25% of cells | row 0.8%, cache 0.4%, top 3.9% of the final cells (`checks/targets` on the final databases, run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" |
-| mutants | 26 of 30, 14 of 20 at every level | top 26 and 16, row 27 and 19 (one proved equivalent), cache 29 and 20 (one survivor argued equivalent, one proved) in the run of `5e2b591`; one top survivor argued equivalent in `8f7be2a` | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591", runs/2026-12-21-mutants.rst, run record "Top: descriptor event register and the decision enables" |
+| routed slack (sign-off, every mode and corner) | setup and hold at least 0 | sketch_row +7.4 / +9.6 ps, flow_cache +14.9 / +9.7 ps, hhm_top +15.0 / +7.5 ps, sketch_row_eco +9.5 / +10.9 ps, hhm_top_eco +15.0 / +7.5 ps (setup at SS / hold at FF; run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868", `runs/signoff.csv` |
+| flat timing (own check, both modes, SS and FF) | setup and hold at least 0 | setup +7.4 ps at SS, hold +7.5 ps at FF, every mode and corner passes; the ECO design +9.6 ps and +7.5 ps (run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868" |
+| synthesised cells, sketch_row | estimate 19,000, planned 38,000, at most 57,000 | 22,352 (run of `9a7f868`; 21,460 before the registered key switch, run record "Partitions signed off") | run record "The top's slow wires split after the ECO route: a run of 9a7f868", `runs/signoff.csv` |
+| synthesised cells, flow_cache | estimate 20,000 (STASH_DEPTH 8 to 24) | 19,874 at STASH_DEPTH 17 (run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868", `runs/signoff.csv` |
+| synthesised cells, hhm_top own logic | estimate 13,000, planned 26,000 | 16,172 (run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868" |
+| starting utilization | sketch_row 52%, flow_cache 54% | 53.21% (missed, frozen outline), 54.05% (`checks/targets`, run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868" |
+| top aspect and channels | 2:1, channels at most 12 um | 2.000:1, channels 10.76 to 11.54 um (`checks/targets`, run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868" |
+| SLVT share | at most 25% of cells | row 0.8%, cache 0.4%, top 3.9% of the final cells (`checks/targets` on the final databases, run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868" |
+| mutants | 26 of 30, 14 of 20 at every level | top 26 and 16, row 27 and 19 (one proved equivalent), cache 29 and 20 (one survivor argued equivalent, one proved) in the run of `9a7f868` (ECO top 26 and 17); one top survivor argued equivalent in `8f7be2a` | run record "The top's slow wires split after the ECO route: a run of 9a7f868", run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" (the cache survivor's argument), runs/2026-12-21-mutants.rst, run record "Top: descriptor event register and the decision enables" |
 | coverage of the RTL by all benches | 90% of lines and branches | 99.2% of lines, 99.0% of branches over the 46 runs of every bench, the ECO's included (`f4bd976`) | `checks/coverage`, run record "Top: descriptor event register and the decision enables" |
-| routing | no overflow, no router violation | 0 and 0 at every level (run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" |
-| DRC | none | row 0, cache 0, top 0 (run of `5e2b591`) | `runs/signoff.csv`, run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" |
-| IR drop, at SS (0.63 V) | 1% in each partition, 2% at the top, 3% on a rail | row 0.582%, cache 0.404%; top 8.608% in sign-off 1.6d (open, a `tool:` row: its point model of the partitions); `make check-top-ir`, which stands in: top 1.173% on VDD and 0.460% on VSS, 1.755% and 1.042% with the row (run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591", run record "Top IR check: the own cells at the workload's power" |
-| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 478.7 ps and 113.3 ps at SS (skew missed), 306.0 ps and 77.7 ps at FF; clock-pin slew at most 35.2 ps at TT at the top and 23.0 ps in the cache (at most 60) (run of `5e2b591`) | run record "The cache's drain at the epoch turn and the top's slow nets: a run of 5e2b591" |
+| routing | no overflow, no router violation | 0 and 0 at every level (run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868" |
+| DRC | none | row 0, cache 0, top 0 (run of `9a7f868`) | `runs/signoff.csv`, run record "The top's slow wires split after the ECO route: a run of 9a7f868" |
+| IR drop, at SS (0.63 V) | 1% in each partition, 2% at the top, 3% on a rail | row 0.582%, cache 0.404%; top 8.608% in sign-off 1.6d (open, a `tool:` row: its point model of the partitions); `make check-top-ir`, which stands in: top 1.173% on VDD and 0.460% on VSS, 1.755% and 1.042% with the row (run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868", run record "Top IR check: the own cells at the workload's power" |
+| clock insertion and skew | 590 ps, 100 ps, flat through both levels | 478.7 ps and 113.1 ps at SS (skew missed), 306.3 ps and 77.9 ps at FF; clock-pin slew at most 35.2 ps at TT at the top and 23.0 ps in the cache (at most 60) (run of `9a7f868`) | run record "The top's slow wires split after the ECO route: a run of 9a7f868" |
 
 ## Using the repository
 
@@ -116,12 +117,14 @@ M6-M7 arrays, at most 2%, and at most 3% with the worst partition's), `make hand
 design and the ECO in `build/handoff/`; it stops on the first missing view), `make check-eco-changes` (instances the ECO row changes, under 5%), `make eco-sources` (the ECO's patched
 sources in `build/eco/src`), `make abstract-sketch_row_eco` (the ECO row's LEF and Liberty views, under the row's
 name), `make eco-hhm_top_eco` (the aging ECO of the signed-off top: the ECO row's abstract under all four rows, a
-repair held to the paths through the rows' pins, a reroute of the changed nets, the final stage and the GDS). Stages keep their databases in `build/LEVEL/` and rerun only when the content of one of
+repair held to the paths through the rows' pins, a reroute of the changed nets, the split of slow wires, the final
+stage and the GDS). Stages keep their databases in `build/LEVEL/` and rerun only when the content of one of
 their inputs changes. The top goes from detailed route through an ECO stage (extraction, repair of slews and hold on
 the extracted parasitics, a split of the nets of input pins still over their slew limit, and a detailed route of the
-changed nets, or of every signal net again when that stops)
-and a threshold-voltage swap on the extracted parasitics of that route (setup, no wire routed again) to its final
-stage.
+changed nets, or of every signal net again when that stops), a threshold-voltage swap on the extracted parasitics of
+that route (setup, no wire routed again) and a split of the wires of input pins still over 310 ps on those parasitics
+(a buffer half-way along each, and a detailed route of the split nets alone) to its final stage; the ECO top takes the
+same split after its repair.
 
 | folder | contents |
 |---|---|
@@ -186,28 +189,20 @@ Not signed off:
 ## Open items
 
 Each stands in `signoff/pending`, the sign-off checks and targets under their level's key and the own checks under a
-key without a colon, with its figure from the run of `5e2b591` (run record "The cache's drain at the epoch turn and
-the top's slow nets: a run of 5e2b591") unless it says otherwise; the run records give the causes.
+key without a colon, with its figure from the run of `9a7f868` (run record "The top's slow wires split after the ECO
+route: a run of 9a7f868") unless it says otherwise; the run records give the causes.
 
-* Flat clock tree (`clock_tree.skew`): skew 113.3 ps at SS (at most 100), 111.2 ps on the ECO design; 77.7 ps at FF
-  passes. The earliest sink is the top's `statistics[19]_reg` at 365.4 ps and the latest `u_row3`'s
-  `bank[11].u_scrubber.hold_live[7]_reg` at 478.7 ps. The top's registers arrive from 365.4 to 457.7 ps, the cache's
-  sinks from 373.0 to 434.5 ps and the rows' from 415.5 to 478.7 ps. This meets the 113.7 ps of the run of `ae6eef5`
+* Flat clock tree (`clock_tree.skew`): skew 113.1 ps at SS (at most 100), 111.2 ps on the ECO design; 77.9 ps at FF
+  passes. The earliest sink is the top's `statistics[19]_reg` at 365.6 ps and the latest `u_row3`'s
+  `bank[11].u_scrubber.hold_live[7]_reg` at 478.7 ps. The top's registers arrive from 365.6 to 458.0 ps, the cache's
+  sinks from 373.0 to 434.5 ps and the rows' from 415.5 to 478.7 ps. This meets the 113.3 ps of the run of `5e2b591`
   and the 121.1 ps that release 1.0 listed, and misses the target.
 * `hhm_top` ir: a `tool:` row. Sign-off 1.6d puts each partition's whole power at one node at its centre (8.608% on
-  VDD and 8.475% on VSS at SS). `make check-top-ir` stands in at 0.63 V, with each partition's power over its M6-M7
-  via arrays and the top's own cells at the power of the top's sign-off run, and passes: 1.173% on VDD and 0.460% on
-  VSS for the top, 1.755% and 1.042% with the row's 0.582%. The targets check reads sign-off's figure, so its two IR
-  rows stay open too.
-* `hhm_top` electrical: two pins over 320 ps at SS and one at TT and FF, `pinbuf_17/A` (346.2 ps at SS) and
-  `_20207_/A` (332.4 ps), within the 369.4 ps that release 1.0 listed for the top. Both were under the limit on the
-  extracted route before the ECO repair. The ECO route stopped on `DRT-1231`, cleared that net, then left 31
-  violations in its incremental round and routed every signal net again, after the repair had judged the wires. The
-  four nets that the repair split and the two pins of the run of `ae6eef5` are no longer over.
-* The aging ECO: the ECO top keeps the top's two slews (`pinbuf_17/A` 346.2 ps at SS), and the worst is over the one
-  pin at 337.1 ps that release 1.0 listed for it (349.7 ps over three pins in the run of `ae6eef5`). A split of them
-  in the ECO top's repair stopped on `ODB-0373`, because that repair holds every net off the rows' paths as
-  don't-touch. The ECO row's equivalence leaves 91 registers of the untouched key hash undecided (`sketch_row_eco`
+  VDD and 8.475% on VSS at SS, the same in this run as in the run of `5e2b591`). `make check-top-ir` stands in at
+  0.63 V, with each partition's power over its M6-M7 via arrays and the top's own cells at the power of the top's
+  sign-off run, and passes: 1.173% on VDD and 0.460% on VSS for the top, 1.755% and 1.042% with the row's 0.582%. The
+  targets check reads sign-off's figure, so its two IR rows stay open too.
+* The aging ECO: the ECO row's equivalence leaves 91 registers of the untouched key hash undecided (`sketch_row_eco`
   SIGNOFF OPEN, the project's own comparison proves them, run record "Row ECO at the count select"), and the ECO top's
   levels check is open on the ECO row's verdict. Both hand-off view sets were written in the run.
 * `sketch_row` starting utilization: 53.21% at floorplan against 52% +-0.5. The locked die-area goal holds the
